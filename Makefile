@@ -1,0 +1,57 @@
+# ============================================================================
+# Makefile : rdoq build, tests, flow and hand-off views
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/rdoq.toml
+JOBS    ?= 8
+
+.PHONY: all test ci model-test cases bench lanes4 fourstate signoff-ci early \
+        signoff views clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -v
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Bench on RTL
+# ----------------------------------------------------------------------------
+
+bench:
+	tests/run_bench.sh
+
+lanes4:
+	tests/lanes4.sh
+
+fourstate:
+	tests/fourstate.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run at every landing
+# ----------------------------------------------------------------------------
+
+signoff-ci:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Test command of the README
+# ----------------------------------------------------------------------------
+
+test: model-test signoff-ci lanes4 ci-flow
+
+ci: test
+
+clean:
+	rm -rf build/tb build/lanes4 build/signoff

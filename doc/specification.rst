@@ -1,0 +1,417 @@
+=====================================
+RDOQ quantizer: block specification
+=====================================
+
+1. Overview
+===========
+
+``rdoq`` is the rate-distortion-optimized quantizer of one encoder pipeline of
+an AVS2/AVS3 broadcast and surveillance encoder. The chip carries two of them.
+The block takes transform units (TUs) of 4x4, 8x8, 16x16 and 32x32
+coefficients in raster order, eight 16-bit coefficients per cycle, and returns
+one signed 12-bit level per coefficient in reverse zigzag scan order, eight per
+cycle, with a coded flag per 4x4 group, the last position and a 32-bit
+saturated TU cost. Non-square TUs are not supported.
+
+The block runs at 1.0 GHz on ASAP7. It is one flat level named ``rdoq`` with
+seven SRAM macros, and sits in a 5:1 strip between the forward transform on
+its south edge and the entropy coder on its north edge.
+
+The build parameter ``LANES`` sets the number of quantize lanes. It is 8, and
+4 is the only other value that splits a bank word evenly. The RTL builds and
+passes its testbench at both values. ``LANES`` is set by the macro
+``RDOQ_LANES`` and defaults to 8.
+
+2. Algorithm
+============
+
+This section defines the result of the block bit for bit. The reference model
+in ``model/`` follows it, and every figure that verification needs is given
+here once.
+
+2.1 Scan order
+--------------
+
+A TU of N x N coefficients (N = 4, 8, 16, 32) is divided into 4x4 groups. A
+coefficient at column x and row y lies in group (x/4, y/4) at in-group
+position (x mod 4, y mod 4).
+
+Both the order of groups within the TU and the order of positions within a
+group follow the zigzag scan of a square grid. For an n x n grid, cells are
+ordered by diagonal d = x + y. On an odd diagonal x descends, and on an even
+diagonal x ascends. For the 4x4 group this gives the following scan positions.
+
+.. table:: In-group scan position by row (y) and column (x)
+
+   ===  ===  ===  ===  ===
+   y    x=0  x=1  x=2  x=3
+   ===  ===  ===  ===  ===
+   0    0    1    5    6
+   1    2    4    7    12
+   2    3    8    11   13
+   3    9    10   14   15
+   ===  ===  ===  ===  ===
+
+The scan index of a coefficient in the TU is 16 times its group's zigzag index
+plus its in-group position, from 0 to N*N - 1. The block processes and emits
+a TU in reverse scan order: groups from the highest index down to group 0,
+and within each group positions 15 down to 0.
+
+The group class is min(gx + gy, 7), where gx and gy are the group's column
+and row in the TU.
+
+2.2 Quantization and candidates
+-------------------------------
+
+The QP of a TU is ``tu_qp``, and values above 79 are taken as 79. For each
+coefficient c the block uses the following operands, latched at the TU's
+first beat.
+
+.. table:: Per-TU operands
+
+   ==========  ======  =====================================================
+   Operand     Bits    Value
+   ==========  ======  =====================================================
+   S           16      ``SCALE[qp]`` forward scale
+   D           16      ``DEQUANT[qp]`` bits 15:0, inverse scale
+   E           5       ``DEQUANT[qp]`` bits 20:16, inverse shift
+   sh          5       22 - log2(N), the forward shift (20, 19, 18, 17)
+   e           6       E + log2(N) - 2, the effective inverse shift
+   ==========  ======  =====================================================
+
+With a = \|c\| (so a = 32768 for c = -32768):
+
+* L0 = min((a * S + 2^(sh-1)) >> sh, 2047), the rounded level.
+* L1 = L0 - 1 when L0 > 0, else 0.
+* The candidate set is {L0, L1, 0}.
+
+The forward shift is the standard AVS2 shift for 8-bit video, and the rounding
+offset is fixed at one half. The host loads S from the AVS2 quantization table
+and D, E from its inverse table (E is the inverse table's shift minus 5, so
+that e equals the standard inverse shift).
+
+2.3 Distortion
+--------------
+
+Distortion is measured in coefficient units against the level's
+reconstruction:
+
+* recon(l) = (l * D + (2^e >> 1)) >> e, so recon(0) = 0 and no rounding term
+  is added when e = 0.
+* err(l) = min(\|a - recon(l)\|, 32767).
+* dist(l) = (err(l) * err(l)) >> 6, a 24-bit value.
+
+The largest error therefore fits, and one unit of distortion is 64 squared
+coefficient units. Each lane computes dist(L0), dist(L1) and dist(0).
+
+2.4 Rates and state
+-------------------
+
+Each group uses one 256-bit word of the rate table, addressed by
+``{size[1:0], chroma, class[2:0]}``. The word holds sixteen unsigned 16-bit
+rates R[0] to R[15] in 8.8 fixed point (R[k] in bits 16k+15:16k), already
+weighted by the slice lambda. Their meaning is given below.
+
+.. table:: Rate word entries
+
+   =========================  ===============================================
+   Entry                      Rate of
+   =========================  ===============================================
+   R[4q + 0], q = 0..3        level 0 in state q
+   R[4q + 1], q = 0..3        level 1 in state q
+   R[4q + 2], q = 0..3        base of a level of 2 or more in state q
+   R[3]                       one escape bit of a level of 2 or more
+   R[7]                       the group's coded flag set
+   R[11]                      the group's coded flag clear
+   R[15]                      the last position lying in this group
+   =========================  ===============================================
+
+The state q (0 to 3) is carried from position to position in processing
+order and starts each group from the TU's snapshot (section 2.6). After a
+position chooses level l, the next state is the following.
+
+.. table:: State update
+
+   ==============  ================================
+   Chosen level    Next state
+   ==============  ================================
+   0               0 if q is 0 or 1, else 1
+   1               2
+   2 or more       3
+   ==============  ================================
+
+So state 0 follows a run of at least two zeros, state 1 a single zero, state
+2 a level of 1 and state 3 a larger level. The rate of level l in state q is
+
+* rate(0, q) = R[4q],
+* rate(1, q) = R[4q + 1],
+* rate(l, q) = R[4q + 2] + R[3] * (2 * floor(log2(l - 1)) + 1) for l >= 2,
+
+where the factor is the Exp-Golomb length of l - 2 (1 for l = 2, 21 for
+l = 2047). The cost of level l in state q is
+
+  J(l, q) = 256 * dist(l) + rate(l, q),
+
+so the rate's binary point lies eight bits below the distortion unit. J is
+at most 33 bits and is compared exactly.
+
+2.5 Level decision
+------------------
+
+At each position, in processing order, the block chooses the candidate with
+the least J in the incoming state. On a tie it keeps the smaller level. The
+decision is greedy, so the choice for each incoming state can be formed
+before the state is known, and the serial chain only selects.
+
+2.6 Group flag, last position and TU cost
+-----------------------------------------
+
+For each group g, with chosen levels l_i and incoming states q_i:
+
+* Jc(g) = sum of J(l_i, q_i) + R[7], the cost of coding the group.
+* Z(g) = 256 * sum of dist_i(0), the cost of its zero levels.
+* Js(g) = Z(g) + R[11], the cost of skipping it.
+* The own flag f(g) is set when some l_i is non-zero and Jc(g) < Js(g).
+* C(g) = Jc(g) if f(g) is set, else Js(g).
+* P(g) is the highest in-group position with a non-zero level.
+
+The last group is chosen after the whole TU. Walking the groups in processing
+order with a running sum A (initially 0), each group with f(g) set is a
+candidate of value V(g) = A + R[15] of its own word, and a candidate that
+equals or beats the best so far replaces it. After each group, A grows by
+Z(g) - C(g). At the end, with T = sum of C(g):
+
+* If no group is a candidate, or A is at most the best value, the TU is not
+  coded. The TU cost is T + A (the cost of all zero levels), the coded output
+  is 0 and the last position is 0.
+* Otherwise the last group G is the best candidate. The TU cost is T + best,
+  the coded output is 1 and the last position is 16 * index(G) + P(G).
+
+All sums are exact. The TU cost leaves the block saturated to 2^32 - 1. On
+every tie the choice with fewer coded coefficients wins, which keeps the
+smaller level as the requirements ask.
+
+A group is coded in the bitstream when its own flag is set and it lies at or
+before the last group. Levels and flags of groups after the last group, and
+levels of uncoded groups, are still emitted, and the entropy coder discards
+them.
+
+2.7 Snapshot
+------------
+
+The snapshot bank holds 256 words of 64 bits, written by the entropy coder at
+CTU boundaries. Word ``tu_snapshot`` is sampled at the TU's first beat
+(section 4.4 of the interface). It holds 32 fields of 2 bits. Field k lies in
+bits 2k+1:2k, with k = ``{chroma, size[1:0], class[2:1]}``, and gives the
+starting state q of every group of that kind in the TU.
+
+3. Architecture
+===============
+
+3.1 Units
+---------
+
+Each unit is one module, and its instance name is used by the floorplan
+scripts.
+
+.. table:: Units
+
+   ======================  ======================  ============================================
+   Unit                    Instance                Function
+   ======================  ======================  ============================================
+   Coefficient input       ``u_coef_in``           Input port, bank writes, ping-pong, read pass
+   Coefficient banks       ``u_bank_a0`` .. ``b1``  Four 128x64 SRAMs, pairs A and B by TU
+   Operand tables          ``u_tables``            SCALE and DEQUANT registers, per-pair latch
+   Quantize lanes          ``g_lane[i].u_lane``    One coefficient per cycle each
+   Permutation network     ``u_network``           Lane results into thread buffers by scan slot
+   Rate engines            ``g_engine[i].u_engine`` Two threads each, level decisions
+   Rate tables             ``u_rate0``, ``u_rate1``  One 64x256 SRAM per engine, equal contents
+   Snapshot bank           ``u_snapshot``          256x64 SRAM and the per-TU queue
+   Settle                  ``u_settle``            Group flags, last-group search, TU cost
+   Output                  ``u_out``               Skid FIFO, ``lvl_*`` port, stall tree
+   Register port           ``u_regs``              ``reg_*`` on ``cfg_clk``, crossing, staging
+   Resets                  ``u_core_reset``,       Synchronizer and registered tree of
+                           ``u_cfg_reset``         duplicated flops per domain
+   ======================  ======================  ============================================
+
+3.2 Coefficient banks
+---------------------
+
+A bank word holds one row of one group (four coefficients, 64 bits). The two
+banks of a pair hold one TU, since a 32x32 TU has 256 such words. The word
+for row y and group column gx lies in bank ``y[0] XOR gx[0]`` of the pair, at
+address ``{y[4:0], gx[2:1]}``.
+
+A write beat is one row of eight coefficients (group columns 2k and 2k + 1),
+or two rows of a 4x4 TU, so it always writes both banks of the pair. The
+write side swaps the two 64-bit halves by row parity. A group read takes two
+rows per cycle, rows 2 and 3 first and then rows 0 and 1, so it also uses
+both banks. Bank 0 of a pair feeds lanes 0 to 3 and bank 1 feeds lanes 4 to
+7, so the network swaps the two lane halves by ``gx[0]``. At 4 lanes a group
+is read one row per cycle, rows 3, 2, 1 and 0 in turn, and lane j takes
+column j.
+
+The two pairs alternate by TU. The read pass of a TU starts in the cycle
+after its last bank write, because reverse scan starts with the last group to
+arrive. A TU's first beat is taken only when its pair is free, that is when
+the read pass of the TU that last used the pair has ended.
+
+3.3 Network and engines
+-----------------------
+
+A lane result is 84 bits: sign, 11-bit L0 and the three distortions. One
+group is 1,344 bits. The network has two register stages: the lane result
+register at its lane and the thread buffer at the center beside its engine.
+A group lands in its thread buffer over two cycles and is written straight
+into scan slots, so the reorder is wiring and write enables only.
+
+Each engine runs two threads, and each thread holds one group. Groups go to
+threads in turn (engine 0 thread 0, engine 1 thread 0, engine 0 thread 1,
+engine 1 thread 1). A thread step covers four positions in two pipeline
+stages of two positions each, and the two threads of an engine alternate, so
+the state loop closes every two cycles with no multicycle path. Each stage
+reads its own two positions from the buffer in its own cycle. A thread starts
+in the first cycle of its phase after the first beat has landed (positions 15
+and 14 both lie in row 3), and the next group overwrites a row no earlier
+than the cycle in which its last reader uses it. An assertion in the network
+checks this.
+
+For every position, J of each candidate in each of the four incoming states
+is formed ahead of the chain, and the chain selects. The rate word of a group
+is read once, when the group is assigned to its thread, by size, chroma and
+class, never by the state.
+
+3.4 Snapshot queue
+------------------
+
+The snapshot word of each TU is read at its first beat and held in a queue
+entry tagged with a three-bit TU count until the TU's read pass starts.
+Snapshot writes and TU-start reads share the single-port bank. A TU-start
+read has priority, and a write held back by it is forwarded to a read of the
+same address, so that the ordering of section 4.4 of the interface holds.
+
+3.5 Output and stall
+--------------------
+
+Levels leave in processing order, two beats per group (section 4.3 of the
+interface). ``lvl_ready`` is registered before it stops anything, and the
+stall reaches the read side of the pipeline (read pass, lanes, network,
+engines, settle) through a registered tree of duplicated flops. Every stage
+freezes in the same cycle, and the skid FIFO in front of the port holds the
+beats that were already under way. The input side keeps writing banks during
+a stall until its pair is busy.
+
+3.6 Latency
+-----------
+
+Latency is counted from the handshake of a 32x32 TU's last coefficient beat
+to the handshake of its cost beat, with ``lvl_ready`` high. The budget at 8
+lanes is given below.
+
+.. table:: Latency budget at 8 lanes
+
+   ======================================  ========
+   Step                                    Cycles
+   ======================================  ========
+   Last beat to last bank write            1
+   Read pass, 64 groups                    128
+   Bank read and lane pipeline             8
+   Network transport                       2
+   Engine, last group                      8
+   Group settle and last-group search      4
+   Output register                         1
+   Total                                   152
+   ======================================  ========
+
+The limit is 1024/LANES + 32 = 160 cycles, so eight cycles are left as
+margin. A 32x32 TU arrives in 128 beats and is read in 128 cycles, so TUs
+follow each other with a gap of one or two cycles while a pair is freed.
+
+At 4 lanes the read pass takes 256 cycles while a TU still arrives in 128
+beats. A TU that waited for the pass ahead of it would see about 408 cycles
+against a limit of 288. At 4 lanes ``coef_ready`` therefore takes a TU's last
+beat only when the read pass ahead has at most two cycles left, which gives
+about 282 cycles. Throughput is unchanged, since the read pass is the
+bottleneck.
+
+4. Clocks, resets and modes
+===========================
+
+.. table:: Clocks
+
+   =============  ========  ========  =================================================
+   Clock          Port      Period    Domain
+   =============  ========  ========  =================================================
+   Core           ``clk``   1.0 ns    Everything but the configuration side of u_regs
+   Configuration  ``cfg_clk``  4.0 ns    ``u_regs`` configuration side, asynchronous to clk
+   =============  ========  ========  =================================================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clock ports carry the 100 MHz shift clock. Every
+flop is scanned, in 16 chains. Chain 15 holds only ``cfg_clk`` flops, so no
+chain mixes clocks, and chains 0 to 14 are balanced over the core flops. Scan
+ports are declared in the RTL, with ``scan_out`` tied low, and are stitched
+after synthesis.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``rdoq_clock_gate``, with the
+test enable driven by ``test_mode``. They gate thread buffers, lane
+pipelines, the operand tables and the FIFO entries.
+
+The resets ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the
+pin. Each passes a two-flop synchronizer and then a registered tree of
+duplicated flops (two levels, one leaf per floorplan region), and acts
+synchronously. Datapath registers have no reset. Each ready flop takes its
+reset from the tree level ahead of the leaf that resets the logic behind it,
+so a port closes in the first cycle in which that logic is in reset.
+
+The two domains cross only in ``u_regs``, by a four-phase handshake with
+two-flop synchronizers on request and acknowledge. Address, write data and
+read data are held stable by the handshake and sampled under it.
+
+5. Floorplan
+============
+
+The outline is a 5:1 strip. The first estimate of 7,500 um2 of standard cells
+and 5,259 um2 of macros gives about 27,800 um2 of core at 46% utilization,
+about 373 um by 75 um. Utilization is standard cells, taps and macros over
+the core, at the floorplan stage after scan replacement. The outline is fixed
+at RTL freeze from the synthesized netlist.
+
+.. table:: Regions from west to east (W is the core width)
+
+   ===========  ==============  ============================================================
+   Region       x span          Contents
+   ===========  ==============  ============================================================
+   West end     0 to 0.08 W     ``u_regs``, reset roots, ``u_tables``, scan inputs
+   West lanes   0.08 to 0.26 W  lanes 0 to 3, banks a0 and b0 on the south edge near 0.17 W
+   Center       0.26 to 0.74 W  ``u_coef_in`` at the south, network, engines, settle, output
+   East lanes   0.74 to 0.92 W  lanes 4 to 7, banks a1 and b1 on the south edge near 0.83 W
+   East end     0.92 to 1.0 W   scan outputs, spare area for repair
+   ===========  ==============  ============================================================
+
+The rate tables stand flush with the north edge at the two ends of the
+center, ``u_rate0`` at 0.26 W in MY with its pins east and ``u_rate1`` ending
+at 0.74 W in R0 with its pins west, each facing its engine. The snapshot bank
+stands on the pinless east side of ``u_rate1``, at least 15 um from any rate
+table pin edge. Macro pins lie on the macro's left edge in M4, so only R0 and
+MY are used. Macros are flush with the core edge, since rows under 14 um get
+no taps, and halos are at least 4 um.
+
+Signals route on M2 to M7. M8 and M9 are left to the top. The grid has M1 and
+M2 rails, M5 and M6 straps and M7 straps that are the block's supply pins.
+The drops of the block and the top add, so the 3% per rail of the
+requirements is shared: the block takes 1.5% from its M7 pins, and the
+integration notes leave 1.5% to the top.
+
+6. Timing
+=========
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty,
+hold at SS and FF with 8 ps. No multicycle path exists inside a clock. The
+crossings between ``clk`` and ``cfg_clk`` are bounded by ``set_max_delay
+-ignore_clock_latency`` at 1.0 ns with ``set_false_path -hold``, and so are
+the two reset pins. SRAM timing rests on typical-only views, so every figure
+that depends on it is an estimate.
+
+Cell flavours are LVT first, with RVT and SLVT. SLVT is held to 35% of the
+cells.
