@@ -61,10 +61,10 @@ first beat carries ``coef_first`` = 1 and the header (``tu_size``, ``tu_qp``,
 header is read only on the first beat. A sender that breaks this rule gets
 unpredictable results until the next core reset.
 
-For N of 8 or more, beat b carries row y = b / (N/8) and columns
-8 * (b mod N/8) + i for i = 0 to 7, with column x + i in
-``coef_data[16i+15:16i]``. For N = 4, beat b carries rows 2b (slots 0 to 3)
-and 2b + 1 (slots 4 to 7), with column i in slot i of its row.
+For N of 8 or more, beat b carries row y = b / (N/8) and the eight columns
+from x0 = 8 * (b mod N/8), with column x0 + i in
+``coef_data[16i+15:16i]``. For N = 4, beat b carries rows 2b (slots 0 to 3) and 2b + 1 (slots 4 to 7), with column i in
+slot i of its row.
 
 ``coef_ready`` is low during a core reset, while the pair for the next TU is
 still being read, during a rate-table load or commit (section 5.3), and at 4

@@ -127,7 +127,7 @@ weighted by the slice lambda. Their meaning is given below.
    =========================  ===============================================
 
 The state q (0 to 3) is carried from position to position in processing
-order and starts each group from the TU's snapshot (section 2.6). After a
+order and starts each group from the TU's snapshot (section 2.7). After a
 position chooses level l, the next state is the following.
 
 .. table:: State update
@@ -187,7 +187,9 @@ Z(g) - C(g). At the end, with T = sum of C(g):
 * Otherwise the last group G is the best candidate. The TU cost is T + best,
   the coded output is 1 and the last position is 16 * index(G) + P(G).
 
-All sums are exact. The TU cost leaves the block saturated to 2^32 - 1. On
+All sums are exact, and A and V are signed, since A falls by R[11] for
+every group whose flag is clear. The TU cost leaves the block saturated to
+2^32 - 1. On
 every tie the choice with fewer coded coefficients wins, which keeps the
 smaller level as the requirements ask.
 
