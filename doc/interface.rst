@@ -63,8 +63,8 @@ unpredictable results until the next core reset.
 
 For N of 8 or more, beat b carries row y = b / (N/8) and the eight columns
 from x0 = 8 * (b mod N/8), with column x0 + i in
-``coef_data[16i+15:16i]``. For N = 4, beat b carries rows 2b (slots 0 to 3) and 2b + 1 (slots 4 to 7), with column i in
-slot i of its row.
+``coef_data[16i+15:16i]``. For N = 4, beat b carries rows 2b (slots 0 to 3)
+and 2b + 1 (slots 4 to 7), with column i in slot i of its row.
 
 ``coef_ready`` is low during a core reset, while the pair for the next TU is
 still being read, during a rate-table load or commit (section 5.3), and at 4
@@ -230,6 +230,12 @@ snapshot bank keep their values over both resets.
                            drops a waiting access when its request falls and never
                            acknowledges it. The core's traffic is not affected.
    ======================  =========================================================
+
+A reset pin passes a two-flop synchronizer and a two-level tree before it
+acts. ``coef_ready``, ``snap_ready`` and ``lvl_valid`` fall at the fourth
+rising edge of ``clk`` after ``rst_n`` falls, and the ports open again from
+the fourth rising edge after it rises. ``reg_ack`` follows ``cfg_rst_n`` in
+the same way on ``cfg_clk``.
 
 After a core reset the next beat taken must be the first beat of a TU. A
 register access that was under way in the core when the core reset came is

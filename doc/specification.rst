@@ -17,10 +17,12 @@ The block runs at 1.0 GHz on ASAP7. It is one flat level named ``rdoq`` with
 seven SRAM macros, and sits in a 5:1 strip between the forward transform on
 its south edge and the entropy coder on its north edge.
 
-The build parameter ``LANES`` sets the number of quantize lanes. It is 8, and
-4 is the only other value that splits a bank word evenly. The RTL builds and
-passes its testbench at both values. ``LANES`` is set by the macro
-``RDOQ_LANES`` and defaults to 8.
+The build parameter ``LANES`` sets the number of quantize lanes, 4 or 8, the
+two values that split a bank word evenly. It is set by the macro
+``RDOQ_LANES`` and is 4 in this design, the value that came nearest the
+planned 52,000 cells at the first synthesis (``runs/``). The RTL also builds
+and passes its testbench at 8 lanes. One 32x32 TU takes 1024/LANES + 32
+cycles at most, 288 at 4 lanes.
 
 2. Algorithm
 ============
@@ -248,10 +250,13 @@ A write beat is one row of eight coefficients (group columns 2k and 2k + 1),
 or two rows of a 4x4 TU, so it always writes both banks of the pair. The
 write side swaps the two 64-bit halves by row parity. A group read takes two
 rows per cycle, rows 2 and 3 first and then rows 0 and 1, so it also uses
-both banks. Bank 0 of a pair feeds lanes 0 to 3 and bank 1 feeds lanes 4 to
-7, so the network swaps the two lane halves by ``gx[0]``. At 4 lanes a group
-is read one row per cycle, rows 3, 2, 1 and 0 in turn, and lane j takes
-column j.
+both banks. At 8 lanes bank 0 of a pair feeds lanes 0 to 3 and bank 1
+feeds lanes 4 to 7, so the network swaps the two lane halves by ``gx[0]``.
+At 4 lanes a group is read one row per cycle, rows 3, 2, 1 and 0 in turn,
+and lane j takes column j from whichever bank holds the row. Every lane then
+reads all four banks, so lanes 0 and 1 stand beside banks a0 and b0 and
+lanes 2 and 3 beside banks a1 and b1, and half of each bank word crosses the
+center to the far lanes.
 
 The two pairs alternate by TU. The read pass of a TU starts in the cycle
 after its last bank write, because reverse scan starts with the last group to
@@ -274,8 +279,10 @@ stages of two positions each, and the two threads of an engine alternate, so
 the state loop closes every two cycles with no multicycle path. Each stage
 reads its own two positions from the buffer in its own cycle. A thread starts
 in the first cycle of its phase after the first beat has landed (positions 15
-and 14 both lie in row 3), and the next group overwrites a row no earlier
-than the cycle in which its last reader uses it. An assertion in the network
+and 14 both lie in row 3), or at 4 lanes after the second beat (position 12
+lies in row 1). A thread also waits until its previous group has read its
+last pair, and the next group overwrites a row no earlier than the cycle in
+which its last reader uses it. An assertion in the network
 checks this.
 
 For every position, J of each candidate in each of the four incoming states
@@ -283,14 +290,18 @@ is formed ahead of the chain, and the chain selects. The rate word of a group
 is read once, when the group is assigned to its thread, by size, chroma and
 class, never by the state.
 
-3.4 Snapshot queue
+3.4 Snapshot store
 ------------------
 
-The snapshot word of each TU is read at its first beat and held in a queue
-entry tagged with a three-bit TU count until the TU's read pass starts.
-Snapshot writes and TU-start reads share the single-port bank. A TU-start
-read has priority, and a write held back by it is forwarded to a read of the
-same address, so that the ordering of section 4.4 of the interface holds.
+The snapshot word of each TU is read from the bank at its first beat and
+held in a register of the TU's bank pair until the TU's read pass has left
+the bank read stage. A pair's word is replaced only by the next TU of that
+pair, whose first beat waits for the pair to be free, so every TU keeps its
+own word however short the TUs are (review finding R2). Snapshot writes and
+TU-start reads share the single-port bank. A TU-start read has priority, and
+a write held back by it is performed in the next cycle. First beats are at
+least two cycles apart, so a held write always lands before any later TU's
+read, and the ordering of section 4.4 of the interface holds.
 
 3.5 Output and stall
 --------------------
@@ -307,34 +318,35 @@ a stall until its pair is busy.
 -----------
 
 Latency is counted from the handshake of a 32x32 TU's last coefficient beat
-to the handshake of its cost beat, with ``lvl_ready`` high. The budget at 8
-lanes is given below.
+to the handshake of its cost beat, with ``lvl_ready`` high. The budget is
+given below for both lane counts.
 
-.. table:: Latency budget at 8 lanes
+.. table:: Latency budget
 
-   ======================================  ========
-   Step                                    Cycles
-   ======================================  ========
-   Last beat to last bank write            1
-   Read pass, 64 groups                    128
-   Bank read and lane pipeline             8
-   Network transport                       2
-   Engine, last group                      8
-   Group settle and last-group search      4
-   Output register                         1
-   Total                                   152
-   ======================================  ========
+   ======================================  ========  ========
+   Step                                    4 lanes   8 lanes
+   ======================================  ========  ========
+   Last beat to last bank write            1         1
+   Read pass, 64 groups                    256       128
+   Bank read and lane pipeline             9         9
+   Network transport                       1         1
+   Engine, last group                      8         8
+   Group settle and last-group search      4         4
+   Output register                         1         1
+   Wait for the read pass ahead            0         1
+   Total                                   280       153
+   Limit, 1024/LANES + 32                  288       160
+   ======================================  ========  ========
 
-The limit is 1024/LANES + 32 = 160 cycles, so eight cycles are left as
-margin. A 32x32 TU arrives in 128 beats and is read in 128 cycles, so TUs
+At 8 lanes a 32x32 TU arrives in 128 beats and is read in 128 cycles, so TUs
 follow each other with a gap of one or two cycles while a pair is freed.
 
 At 4 lanes the read pass takes 256 cycles while a TU still arrives in 128
 beats. A TU that waited for the pass ahead of it would see about 408 cycles
-against a limit of 288. At 4 lanes ``coef_ready`` therefore takes a TU's last
-beat only when the read pass ahead has at most two cycles left, which gives
-about 282 cycles. Throughput is unchanged, since the read pass is the
-bottleneck.
+against the limit of 288 (review finding R3). At 4 lanes ``coef_ready``
+therefore takes a TU's last beat only when the read pass ahead has at most
+two reads left, counting the one about to be issued. Throughput is
+unchanged, since the read pass is the bottleneck.
 
 4. Clocks, resets and modes
 ===========================
@@ -385,9 +397,9 @@ at RTL freeze from the synthesized netlist.
    Region       x span          Contents
    ===========  ==============  ============================================================
    West end     0 to 0.08 W     ``u_regs``, reset roots, ``u_tables``, scan inputs
-   West lanes   0.08 to 0.26 W  lanes 0 to 3, banks a0 and b0 on the south edge near 0.17 W
+   West lanes   0.08 to 0.26 W  lanes 0 and 1, banks a0 and b0 on the south edge near 0.17 W
    Center       0.26 to 0.74 W  ``u_coef_in`` at the south, network, engines, settle, output
-   East lanes   0.74 to 0.92 W  lanes 4 to 7, banks a1 and b1 on the south edge near 0.83 W
+   East lanes   0.74 to 0.92 W  lanes 2 and 3, banks a1 and b1 on the south edge near 0.83 W
    East end     0.92 to 1.0 W   scan outputs, spare area for repair
    ===========  ==============  ============================================================
 

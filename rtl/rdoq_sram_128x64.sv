@@ -5,9 +5,9 @@ module rdoq_sram_128x64 (
   input  logic          clk,
   input  logic          enable,
   input  logic          write,
-  input  logic [6:0]  address,
-  input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  input  logic [6:0]    address,
+  input  logic [63:0]   write_data,
+  output logic [63:0]   read_data
 );
 
   fakeram7_128x64 u_ram (

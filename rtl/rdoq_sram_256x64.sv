@@ -5,9 +5,9 @@ module rdoq_sram_256x64 (
   input  logic          clk,
   input  logic          enable,
   input  logic          write,
-  input  logic [7:0]  address,
-  input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  input  logic [7:0]    address,
+  input  logic [63:0]   write_data,
+  output logic [63:0]   read_data
 );
 
   fakeram_256x64 u_ram (
