@@ -2,7 +2,7 @@
 // rdoq_pkg.sv : sizes and shared types of the quantizer
 // ============================================================================
 `ifndef RDOQ_LANES
-`define RDOQ_LANES 8
+`define RDOQ_LANES 4
 `endif
 
 package rdoq_pkg;
