@@ -151,7 +151,7 @@ module rdoq_regs
   logic         access_write;
   logic [11:0]  access_addr;
   logic [31:0]  access_wdata;
-  logic [255:0] stage;
+  logic [7:0][31:0] stage;
 
   rdoq_sync u_request_sync (
     .clk      (clk),
@@ -288,7 +288,7 @@ module rdoq_regs
   // Rate word stage
   always_ff @(posedge clk) begin
     if (core_state == CORE_DECODE && request_synced && access_write && is_stage) begin
-      stage[32 * access_addr[2:0] +: 32] <= access_wdata;
+      stage[access_addr[2:0]] <= access_wdata;
     end
     if (core_state == CORE_FETCH && table_rdata_valid) begin
       stage <= table_rdata;
@@ -303,7 +303,7 @@ module rdoq_regs
     if (core_state == CORE_DECODE && request_synced && !operand_access) begin
       read_data <= 32'd0;
       if (!access_write && is_stage) begin
-        read_data <= stage[32 * access_addr[2:0] +: 32];
+        read_data <= stage[access_addr[2:0]];
       end
       if (!access_write && is_load) begin
         read_data <= {31'd0, rate_load};
