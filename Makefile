@@ -8,8 +8,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/rdoq.toml
 JOBS    ?= 8
 
-.PHONY: all test ci model-test cases bench lanes4 fourstate signoff-ci early \
-        signoff views clean
+.PHONY: all test ci model-test cases bench lanes8 signoff-ci clean
 
 all: test
 
@@ -30,11 +29,8 @@ cases:
 bench:
 	tests/run_bench.sh
 
-lanes4:
-	tests/lanes4.sh
-
-fourstate:
-	tests/fourstate.sh
+lanes8:
+	tests/lanes.sh 8
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run at every landing
@@ -44,14 +40,15 @@ signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci
 
 include flow/flow.mk
+include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Test command of the README
 # ----------------------------------------------------------------------------
 
-test: model-test signoff-ci lanes4 ci-flow
+test: model-test signoff-ci lanes8 ci-flow
 
 ci: test
 
 clean:
-	rm -rf build/tb build/lanes4 build/signoff
+	rm -rf build/tb build/lanes4 build/lanes8 build/signoff

@@ -1,0 +1,147 @@
+# ============================================================================
+# rdoq_func.sdc : functional mode constraints of rdoq
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 1000 [get_ports clk]
+create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# The flow leaves both pins free (RDOQ_FLOW set), so that shift paths are timed
+# at the core period and get hold repair. Sign-off holds them at their
+# functional values.
+if {![info exists ::env(RDOQ_FLOW)]} {
+  # Functional mode: scan shift off
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: clock gates follow their enables
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late  1.05
+
+# The SRAMs have only a typical view, so their delays get 10%
+set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late  1.10 $sram_cells
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock   [at_mean_arrival clk]
+set config_clock [at_mean_arrival cfg_clk]
+
+# ----------------------------------------------------------------------------
+# clk: coefficient input and TU header
+# ----------------------------------------------------------------------------
+
+set coef_inputs [get_ports {coef_valid coef_first coef_data[*] tu_size[*] tu_qp[*] tu_chroma tu_snapshot[*]}]
+set_input_delay {*}$core_clock -max 400 $coef_inputs
+set_input_delay {*}$core_clock -min 0   $coef_inputs
+
+set_output_delay {*}$core_clock -max 500 [get_ports coef_ready]
+set_output_delay {*}$core_clock -min 0   [get_ports coef_ready]
+
+# ----------------------------------------------------------------------------
+# clk: snapshot write
+# ----------------------------------------------------------------------------
+
+set snap_inputs [get_ports {snap_valid snap_addr[*] snap_data[*]}]
+set_input_delay {*}$core_clock -max 450 $snap_inputs
+set_input_delay {*}$core_clock -min 0   $snap_inputs
+
+set_output_delay {*}$core_clock -max 500 [get_ports snap_ready]
+set_output_delay {*}$core_clock -min 0   [get_ports snap_ready]
+
+# ----------------------------------------------------------------------------
+# clk: levels and cost
+# ----------------------------------------------------------------------------
+
+set lvl_outputs [get_ports {lvl_valid lvl_data[*] lvl_group_end lvl_group_coded lvl_tu_end lvl_tu_coded lvl_last_pos[*] lvl_cost[*]}]
+set_output_delay {*}$core_clock -max 450 $lvl_outputs
+set_output_delay {*}$core_clock -min 0   $lvl_outputs
+
+set_input_delay {*}$core_clock -max 450 [get_ports lvl_ready]
+set_input_delay {*}$core_clock -min 0   [get_ports lvl_ready]
+
+# ----------------------------------------------------------------------------
+# clk: scan and mode pins
+# ----------------------------------------------------------------------------
+
+set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$core_clock -max 400 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0   $core_scan_inputs
+
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core_clock -max 450 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0   $core_scan_outputs
+
+# ----------------------------------------------------------------------------
+# cfg_clk: register port and scan chain 15
+# ----------------------------------------------------------------------------
+
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$config_clock -max 1800 $reg_inputs
+set_input_delay {*}$config_clock -min 0    $reg_inputs
+
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$config_clock -max 1800 $reg_outputs
+set_output_delay {*}$config_clock -min 0    $reg_outputs
+
+set_input_delay {*}$config_clock -max 400 [get_ports {scan_in[15]}]
+set_input_delay {*}$config_clock -min 0   [get_ports {scan_in[15]}]
+
+set_output_delay {*}$config_clock -max 450 [get_ports {scan_out[15]}]
+set_output_delay {*}$config_clock -min 0   [get_ports {scan_out[15]}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# rst_n is asynchronous at the pin and reaches only the first flop of the core
+# reset synchronizer, so it is bounded to one core period
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no phase relation to clk, so it has no hold check
+set_false_path -hold -from [get_ports rst_n]
+
+# cfg_rst_n is asynchronous at the pin and reaches only the first flop of the
+# configuration reset synchronizer, so it is bounded to one core period
+set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# cfg_rst_n has no phase relation to cfg_clk, so it has no hold check
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and cfg_clk
+# ----------------------------------------------------------------------------
+
+# The register handshake crosses through two-flop synchronizers, and its held
+# address and data are stable while the request is seen, so the crossing is
+# bounded to one core period instead of timed between unrelated edges
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# The clocks are asynchronous, so the crossing has no hold relation
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# The acknowledge and read data cross back through a synchronizer and a held
+# register, bounded to one core period for the same reason
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# The clocks are asynchronous, so the crossing has no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -1,0 +1,105 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement of rdoq
+# ============================================================================
+
+RDOQ_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RDOQ_FLOW_DIR := $(RDOQ_ROOT)/flow
+RDOQ_RTL_DIR  ?= $(RDOQ_ROOT)/rtl
+FLOW_CONFIG   ?= $(RDOQ_FLOW_DIR)/config.mk
+FLOW_WORK     ?= $(RDOQ_ROOT)/build/flow
+FLOW_CORES    := 8
+
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/rdoq/base
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/rdoq/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/rdoq/base
+FLOW_STAMPS   = $(FLOW_WORK)/stamps
+FLOW_PYTHON  ?= python3
+
+# DFFHQx4 has no scan twin. The platform sets this list unconditionally, so
+# the flow gives it on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+        RDOQ_ROOT=$(RDOQ_ROOT) RDOQ_FLOW_DIR=$(RDOQ_FLOW_DIR) RDOQ_RTL_DIR=$(RDOQ_RTL_DIR) \
+        DONT_USE_CELLS='$(FLOW_DONT_USE)'
+STAGE = $(FLOW_PYTHON) $(RDOQ_FLOW_DIR)/stage.py --stamps $(FLOW_STAMPS) --config $(FLOW_CONFIG)
+
+.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-fails
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth:
+	$(STAGE) synth \
+	  --inputs $(sort $(wildcard $(RDOQ_RTL_DIR)/*.sv)) $(RDOQ_ROOT)/constraints/rdoq_func.sdc \
+	  --sections Design Macros Corners Synthesis --settings '$(FLOW_DONT_USE)' \
+	  --outputs $(FLOW_RESULTS)/1_synth.odb \
+	  -- $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# ----------------------------------------------------------------------------
+# Floorplan, taps and power grid
+# ----------------------------------------------------------------------------
+
+floorplan: synth
+	$(STAGE) floorplan --after synth \
+	  --inputs $(RDOQ_FLOW_DIR)/outline.tcl $(RDOQ_FLOW_DIR)/floorplan.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl $(RDOQ_FLOW_DIR)/pdn.tcl \
+	  --sections Floorplan 'Routing layers' \
+	  --outputs $(FLOW_RESULTS)/2_floorplan.odb \
+	  -- $(ORFS) do-floorplan
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global-place: floorplan
+	$(STAGE) global-place --after floorplan \
+	  --inputs $(RDOQ_FLOW_DIR)/scan_stitch.tcl \
+	  --sections Placement \
+	  --outputs $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: global-place
+	$(STAGE) place --after global-place \
+	  --inputs $(RDOQ_FLOW_DIR)/resize.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl $(RDOQ_FLOW_DIR)/place_report.tcl $(RDOQ_FLOW_DIR)/placement_picture.py \
+	  --outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_place_timing.rpt $(FLOW_REPORTS)/3_place.png \
+	  -- sh -c "$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	            $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=3_place_report && \
+	            openroad -python -exit $(RDOQ_FLOW_DIR)/placement_picture.py \
+	              $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_place.png"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+FLOW_LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_LEFS     = $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(FLOW_LEF_DIR)/$(macro).lef)
+CHECK_FLOORPLAN = openroad -python -exit $(RDOQ_ROOT)/scripts/check_floorplan.py --config $(FLOW_CONFIG) \
+                  --floorplan $(FLOW_RESULTS)/2_floorplan.odb
+
+# The CI flow stops at global placement
+ci-flow: global-place
+	rm -f $(FLOW_LOGS)/3_ci_check.log
+	$(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/ci_check.tcl RUN_LOG_NAME_STEM=3_ci_check RDOQ_CHECK_DB=3_3_place_gp.odb
+	$(FLOW_PYTHON) $(RDOQ_FLOW_DIR)/ci_check.py $(FLOW_LOGS)/3_ci_check.log \
+	  $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_1_floorplan.log $(FLOW_LOGS)/3_3_place_gp.log
+	$(CHECK_FLOORPLAN) --placed $(FLOW_RESULTS)/3_3_place_gp.odb --global-placement
+	cd $(RDOQ_ROOT) && signoff run signoff/rdoq.toml --early $(patsubst $(RDOQ_ROOT)/%,%,$(FLOW_RESULTS))/3_3_place_gp.odb
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --placed $(FLOW_RESULTS)/3_place.odb
+
+# The check must fail on a placed DEF in which u_rate1 is turned by 180 degrees
+check-floorplan-fails: place
+	mkdir -p $(FLOW_WORK)/check
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/check/3_place.def' > $(FLOW_WORK)/check/write_def.tcl
+	openroad -no_init -exit $(FLOW_WORK)/check/write_def.tcl > $(FLOW_WORK)/check/write_def.log
+	sed -E '/^ *- u_rate1[./]u_ram fakeram7_64x256 /s/\) (N|FN) /) S /' $(FLOW_WORK)/check/3_place.def > $(FLOW_WORK)/check/rotated.def
+	! cmp -s $(FLOW_WORK)/check/3_place.def $(FLOW_WORK)/check/rotated.def
+	! $(CHECK_FLOORPLAN) --placed $(FLOW_WORK)/check/rotated.def $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+	  > $(FLOW_WORK)/check/rotated.log 2>&1
+	grep -q '^FAIL macro u_rate1 orientation' $(FLOW_WORK)/check/rotated.log
+	@echo "check-floorplan-fails: the rotated u_rate1 was caught"
