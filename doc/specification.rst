@@ -330,11 +330,11 @@ given below for both lane counts.
    Read pass, 64 groups                    256       128
    Bank read and lane pipeline             9         9
    Network transport                       1         1
-   Engine, last group                      8         8
-   Group settle and last-group search      4         4
+   Engine, last group                      9         9
+   Group settle and last-group search      6         6
    Output register                         1         1
    Wait for the read pass ahead            0         1
-   Total                                   280       153
+   Total                                   283       156
    Limit, 1024/LANES + 32                  288       160
    ======================================  ========  ========
 

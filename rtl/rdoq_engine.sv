@@ -59,8 +59,10 @@ module rdoq_engine
   output logic                             group_tu_last
 );
 
-  localparam int DELTA_BITS = 34;
-  localparam int SUM_BITS   = 40;
+  localparam int DELTA_BITS  = 34;
+  localparam int CHOICE_BITS = 35;
+  localparam int ESCAPE_BITS = 21;
+  localparam int SUM_BITS    = 40;
 
   // Side 0 is the first pipeline stage of a step, side 1 the second
   localparam int SIDES = 2;
@@ -108,8 +110,9 @@ module rdoq_engine
     end
   end
 
-  logic [255:0] staging_word;
-  logic         staging_clk;
+  logic [255:0]      staging_word;
+  logic              staging_clk;
+  logic [1:0][255:0] thread_word;
 
   rdoq_clock_gate u_staging_gate (
     .clk       (clk),
@@ -198,59 +201,40 @@ module rdoq_engine
   end
 
   // ==========================================================================
-  // Thread rate words
-  // ==========================================================================
-
-  // A thread's word is loaded from the staging word while its first pair is
-  // in the cost stage, after its previous group has made its last decision.
-  logic [1:0][255:0] thread_word;
-  logic              load_word;
-
-  assign load_word = advance_engine & r_valid[0] & r_first;
-
-  for (genvar thread = 0; thread < 2; thread++) begin : g_thread_word
-    logic gated_clk;
-
-    rdoq_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load_word & (r_thread[0] == 1'(thread))),
-      .test_mode (test_mode),
-      .gated_clk (gated_clk)
-    );
-
-    logic [255:0] word;
-
-    always_ff @(posedge gated_clk) begin
-      word <= staging_word;
-    end
-
-    assign thread_word[thread] = word;
-  end
-
-  // ==========================================================================
   // Cost stage
   // ==========================================================================
 
-  // Differences of J against the zero level, and of the rounded level against
-  // the level below it, without the state-dependent rates:
-  //   upper_zero = 256 (d(L0) - d(0)) + escape(L0)
-  //   lower_zero = 256 (d(L1) - d(0)) + escape(L1)
+  // Distortion differences and escape rates of the two non-zero candidates:
+  //   upper_zero  = 256 (d(L0) - d(0)) + escape(L0)
+  //   lower_zero  = 256 (d(L1) - d(0)) + escape(L1)
   //   upper_lower = 256 (d(L0) - d(L1)) + escape(L0) - escape(L1)
+  // The three 256 d terms and escape terms are added in the pick stage.
   typedef struct packed {
-    logic                         sign;
-    logic [MAG_BITS-1:0]          level;
-    logic signed [DELTA_BITS-1:0] upper_zero;
-    logic signed [DELTA_BITS-1:0] lower_zero;
-    logic signed [DELTA_BITS-1:0] upper_lower;
+    logic                            sign;
+    logic                            level_zero;
+    logic                            level_one;
+    logic                            level_two;
+    logic [LEVEL_BITS-1:0]           upper_level;
+    logic [LEVEL_BITS-1:0]           lower_level;
+    logic signed [DIST_BITS:0]       dist_upper_zero;
+    logic signed [DIST_BITS:0]       dist_lower_zero;
+    logic signed [DIST_BITS:0]       dist_upper_lower;
+    logic [ESCAPE_BITS-1:0]          escape_upper;
+    logic [ESCAPE_BITS-1:0]          escape_lower;
+    logic [RATE_BITS+1:0]            escape_difference;
   } cost_position_t;
 
   cost_position_t [SIDES-1:0][1:0] cost_position;
   logic [SIDES-1:0][DIST_BITS:0]   cost_zero_pair;
 
+  // The first step of a group reads the staging word on both sides, since
+  // its thread word is loaded only at the end of the first pair's pick stage.
   for (genvar side = 0; side < SIDES; side++) begin : g_cost_side
+    logic                 first;
     logic [RATE_BITS-1:0] escape_rate;
 
-    assign escape_rate = (side == 0 && r_first) ? rate_entry(staging_word, 3) : rate_entry(thread_word[r_thread[side]], 3);
+    assign first       = (side == 0) ? r_first : (r_step[1] == 2'd0);
+    assign escape_rate = first ? rate_entry(staging_word, 3) : rate_entry(thread_word[r_thread[side]], 3);
 
     assign cost_zero_pair[side] = r_position[side][0].dist_zero + r_position[side][1].dist_zero;
 
@@ -258,38 +242,48 @@ module rdoq_engine
       read_position_t             position;
       logic                       upper_escaped;
       logic                       lower_escaped;
-      logic [DELTA_BITS-1:0]      upper_term [5];
-      logic [DELTA_BITS-1:0]      lower_term [5];
-      logic [DELTA_BITS-1:0]      single_escape;
-      logic [DELTA_BITS-1:0]      double_escape;
-      logic [DELTA_BITS-1:0]      dist_level;
-      logic [DELTA_BITS-1:0]      dist_lower;
-      logic [DELTA_BITS-1:0]      dist_zero;
+      logic [ESCAPE_BITS-1:0]     upper_term [5];
+      logic [ESCAPE_BITS-1:0]     lower_term [5];
+      logic [MAG_BITS-1:0]        lower_level;
+      logic [RATE_BITS+1:0]       escape_difference;
 
       assign position      = r_position[side][slot];
       assign upper_escaped = (position.level >= MAG_BITS'(2));
       assign lower_escaped = (position.level >= MAG_BITS'(3));
-      assign dist_level    = {2'b00, position.dist_level, 8'h00};
-      assign dist_lower    = {2'b00, position.dist_lower, 8'h00};
-      assign dist_zero     = {2'b00, position.dist_zero, 8'h00};
+      assign lower_level   = position.level - MAG_BITS'(1);
 
       // Escape rate R[3] (2m + 1) as five partial products
-      assign upper_term[0] = upper_escaped ? DELTA_BITS'(escape_rate) : '0;
-      assign lower_term[0] = lower_escaped ? DELTA_BITS'(escape_rate) : '0;
+      assign upper_term[0] = upper_escaped ? ESCAPE_BITS'(escape_rate) : '0;
+      assign lower_term[0] = lower_escaped ? ESCAPE_BITS'(escape_rate) : '0;
       for (genvar term = 1; term < 5; term++) begin : g_term
-        assign upper_term[term] = (upper_escaped & position.upper_class[term-1]) ? DELTA_BITS'(escape_rate) << term : '0;
-        assign lower_term[term] = (lower_escaped & position.lower_class[term-1]) ? DELTA_BITS'(escape_rate) << term : '0;
+        assign upper_term[term] = (upper_escaped & position.upper_class[term-1]) ? ESCAPE_BITS'(escape_rate) << term : '0;
+        assign lower_term[term] = (lower_escaped & position.lower_class[term-1]) ? ESCAPE_BITS'(escape_rate) << term : '0;
       end
 
-      // Escape difference: R[3] at L0 = 2, 2 R[3] when L0 - 1 is a power of two
-      assign single_escape = (position.level == MAG_BITS'(2)) ? DELTA_BITS'(escape_rate) : '0;
-      assign double_escape = (lower_escaped & (position.upper_class != position.lower_class)) ? DELTA_BITS'(escape_rate) << 1 : '0;
+      assign cost_position[side][slot].sign             = position.sign;
+      assign cost_position[side][slot].level_zero       = (position.level == '0);
+      assign cost_position[side][slot].level_one        = (position.level == MAG_BITS'(1));
+      assign cost_position[side][slot].level_two        = (position.level == MAG_BITS'(2));
+      assign cost_position[side][slot].upper_level      = position.sign ? -LEVEL_BITS'(position.level) : LEVEL_BITS'(position.level);
+      assign cost_position[side][slot].lower_level      = position.sign ? -LEVEL_BITS'(lower_level) : LEVEL_BITS'(lower_level);
+      assign cost_position[side][slot].dist_upper_zero  = $signed({1'b0, position.dist_level}) - $signed({1'b0, position.dist_zero});
+      assign cost_position[side][slot].dist_lower_zero  = $signed({1'b0, position.dist_lower}) - $signed({1'b0, position.dist_zero});
+      assign cost_position[side][slot].dist_upper_lower = $signed({1'b0, position.dist_level}) - $signed({1'b0, position.dist_lower});
+      assign cost_position[side][slot].escape_upper     = upper_term[0] + upper_term[1] + upper_term[2] + upper_term[3] + upper_term[4];
+      assign cost_position[side][slot].escape_lower     = lower_term[0] + lower_term[1] + lower_term[2] + lower_term[3] + lower_term[4];
 
-      assign cost_position[side][slot].sign        = position.sign;
-      assign cost_position[side][slot].level       = position.level;
-      assign cost_position[side][slot].upper_zero  = dist_level - dist_zero + upper_term[0] + upper_term[1] + upper_term[2] + upper_term[3] + upper_term[4];
-      assign cost_position[side][slot].lower_zero  = dist_lower - dist_zero + lower_term[0] + lower_term[1] + lower_term[2] + lower_term[3] + lower_term[4];
-      assign cost_position[side][slot].upper_lower = dist_level - dist_lower + single_escape + double_escape;
+      // Escape difference: R[3] at L0 = 2, 2 R[3] when L0 - 1 is a power of two
+      always_comb begin
+        if (position.level == MAG_BITS'(2)) begin
+          escape_difference = (RATE_BITS + 2)'(escape_rate);
+        end else if (lower_escaped & (position.upper_class != position.lower_class)) begin
+          escape_difference = (RATE_BITS + 2)'(escape_rate) << 1;
+        end else begin
+          escape_difference = '0;
+        end
+      end
+
+      assign cost_position[side][slot].escape_difference = escape_difference;
     end
   end
 
@@ -327,54 +321,184 @@ module rdoq_engine
   end
 
   // ==========================================================================
+  // Thread rate words
+  // ==========================================================================
+
+  // A thread's word is loaded from the staging word while its first pair is
+  // in the pick stage, in the same cycle as the last decision of its previous
+  // group. Until then the first pair reads the staging word.
+  logic load_word;
+
+  assign load_word = advance_engine & c_valid[0] & c_first;
+
+  for (genvar thread = 0; thread < 2; thread++) begin : g_thread_word
+    logic gated_clk;
+
+    rdoq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load_word & (c_thread[0] == 1'(thread))),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    logic [255:0] word;
+
+    always_ff @(posedge gated_clk) begin
+      word <= staging_word;
+    end
+
+    assign thread_word[thread] = word;
+  end
+
+  // ==========================================================================
+  // Pick stage
+  // ==========================================================================
+
+  // The choice in each of the four incoming states depends only on the
+  // position and the rate word, so it is formed and registered here, and the
+  // decision stage only runs the state chain. Each comparison takes the sign
+  // of the exact difference of J.
+  typedef struct packed {
+    logic                         level_one;
+    logic                         level_two;
+    logic [LEVEL_BITS-1:0]        upper_level;
+    logic [LEVEL_BITS-1:0]        lower_level;
+    logic signed [DELTA_BITS-1:0] upper_zero;
+    logic signed [DELTA_BITS-1:0] lower_zero;
+    logic [3:0]                   pick_upper;
+    logic [3:0]                   pick_lower;
+  } pick_position_t;
+
+  pick_position_t [SIDES-1:0][1:0] pick_position;
+
+  for (genvar side = 0; side < SIDES; side++) begin : g_pick_side
+    logic [255:0] word;
+
+    assign word = (side == 0 && c_first) ? staging_word : thread_word[c_thread[side]];
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_pick_slot
+      cost_position_t               position;
+      logic signed [DELTA_BITS:0]   upper_zero_base;
+      logic signed [DELTA_BITS:0]   lower_zero_base;
+      logic signed [DELTA_BITS:0]   upper_lower_base;
+      logic [3:0]                   pick_upper;
+      logic [3:0]                   pick_lower;
+
+      assign position         = c_position[side][slot];
+      assign upper_zero_base  = $signed({position.dist_upper_zero, 8'h00}) + $signed({1'b0, position.escape_upper});
+      assign lower_zero_base  = $signed({position.dist_lower_zero, 8'h00}) + $signed({1'b0, position.escape_lower});
+      assign upper_lower_base = $signed({position.dist_upper_lower, 8'h00}) + $signed({1'b0, position.escape_difference});
+
+      for (genvar q = 0; q < 4; q++) begin : g_state
+        logic [RATE_BITS-1:0]       rate_zero;
+        logic [RATE_BITS-1:0]       upper_rate;
+        logic [RATE_BITS-1:0]       lower_rate;
+        logic signed [DELTA_BITS:0] upper_vs_zero;
+        logic signed [DELTA_BITS:0] lower_vs_zero;
+        logic signed [DELTA_BITS:0] upper_vs_lower;
+        logic                       upper_wins_zero;
+        logic                       lower_wins_zero;
+        logic                       upper_wins_lower;
+
+        assign rate_zero  = rate_entry(word, 4 * q);
+        assign upper_rate = position.level_one ? rate_entry(word, 4 * q + 1) : rate_entry(word, 4 * q + 2);
+        assign lower_rate = position.level_two ? rate_entry(word, 4 * q + 1) : rate_entry(word, 4 * q + 2);
+
+        // J(a, q) - J(b, q)
+        assign upper_vs_zero  = upper_zero_base + $signed({1'b0, upper_rate}) - $signed({1'b0, rate_zero});
+        assign lower_vs_zero  = lower_zero_base + $signed({1'b0, lower_rate}) - $signed({1'b0, rate_zero});
+        assign upper_vs_lower = upper_lower_base + $signed({1'b0, upper_rate}) - $signed({1'b0, lower_rate});
+
+        assign upper_wins_zero  = upper_vs_zero[DELTA_BITS];
+        assign lower_wins_zero  = lower_vs_zero[DELTA_BITS];
+        assign upper_wins_lower = upper_vs_lower[DELTA_BITS];
+
+        // Ties keep the smaller level
+        always_comb begin
+          pick_upper[q] = 1'b0;
+          pick_lower[q] = 1'b0;
+          if (position.level_zero) begin
+            pick_upper[q] = 1'b0;
+          end else if (position.level_one) begin
+            pick_upper[q] = upper_wins_zero;
+          end else begin
+            pick_upper[q] = upper_wins_zero & upper_wins_lower;
+            pick_lower[q] = lower_wins_zero & ~upper_wins_lower;
+          end
+        end
+      end
+
+      assign pick_position[side][slot].level_one   = position.level_one;
+      assign pick_position[side][slot].level_two   = position.level_two;
+      assign pick_position[side][slot].upper_level = position.upper_level;
+      assign pick_position[side][slot].lower_level = position.lower_level;
+      assign pick_position[side][slot].upper_zero  = upper_zero_base[DELTA_BITS-1:0];
+      assign pick_position[side][slot].lower_zero  = lower_zero_base[DELTA_BITS-1:0];
+      assign pick_position[side][slot].pick_upper  = pick_upper;
+      assign pick_position[side][slot].pick_lower  = pick_lower;
+    end
+  end
+
+  logic [SIDES-1:0]                p_valid;
+  logic [SIDES-1:0]                p_thread;
+  logic [SIDES-1:0][1:0]           p_step;
+  logic                            p_first;
+  logic [1:0]                      p_state;
+  logic [5:0]                      p_index;
+  logic                            p_tu_first;
+  logic                            p_tu_last;
+  pick_position_t [SIDES-1:0][1:0] p_position;
+  logic [SIDES-1:0][DIST_BITS:0]   p_zero_pair;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      p_valid <= '0;
+    end else if (advance_engine) begin
+      p_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_engine) begin
+      p_thread    <= c_thread;
+      p_step      <= c_step;
+      p_first     <= c_first;
+      p_state     <= c_state;
+      p_index     <= c_index;
+      p_tu_first  <= c_tu_first;
+      p_tu_last   <= c_tu_last;
+      p_position  <= pick_position;
+      p_zero_pair <= c_zero_pair;
+    end
+  end
+
+  // ==========================================================================
   // Decision stage
   // ==========================================================================
 
-  // For every incoming state the choice and the next state are formed from
-  // the stage's own rates, and the chain of two positions only selects. The
-  // state of a thread passes from side 0 to side 1 and back every cycle.
+  // The chain of two positions selects among the registered choices, and the
+  // chosen J difference against the zero level is formed beside it. The state
+  // of a thread passes from side 0 to side 1 and back every cycle.
   typedef struct packed {
-    logic [LEVEL_BITS-1:0]        level;
-    logic                         nonzero;
-    logic signed [DELTA_BITS-1:0] delta;
-    logic [RATE_BITS-1:0]         rate;
+    logic [LEVEL_BITS-1:0]         level;
+    logic                          nonzero;
+    logic signed [CHOICE_BITS-1:0] cost;
   } chosen_t;
 
-  chosen_t [SIDES-1:0][1:0] chosen;
-  logic [SIDES-1:0][1:0]    state_out;
-  logic [SIDES-1:0][1:0]    d_state;
+  chosen_t [SIDES-1:0][1:0]            chosen;
+  logic [SIDES-1:0][1:0]               state_out;
+  logic [SIDES-1:0][1:0]               d_state;
+  logic signed [RATE_BITS:0]           start_rate;
 
-  // Differences are clamped to 18 bits before the rates are added. Outside
-  // that range no rate difference can change the sign, so the comparison
-  // stays exact.
-  localparam logic signed [DELTA_BITS-1:0] WINDOW_HIGH = 131071;
-  localparam logic signed [DELTA_BITS-1:0] WINDOW_LOW  = -131072;
-
-  function automatic logic signed [19:0] window(input logic signed [DELTA_BITS-1:0] value);
-    if (value > WINDOW_HIGH) begin
-      return 20'(WINDOW_HIGH);
-    end else if (value < WINDOW_LOW) begin
-      return 20'(WINDOW_LOW);
-    end else begin
-      return value[19:0];
-    end
-  endfunction
+  // Coded minus skipped flag rate, R[7] - R[11], starts the group's sum
+  assign start_rate = $signed({1'b0, rate_entry(thread_word[p_thread[0]], 7)}) - $signed({1'b0, rate_entry(thread_word[p_thread[0]], 11)});
 
   for (genvar side = 0; side < SIDES; side++) begin : g_decide_side
-    logic [3:0][RATE_BITS-1:0] rate_zero;
-    logic [3:0][RATE_BITS-1:0] rate_one;
-    logic [3:0][RATE_BITS-1:0] rate_base;
-    logic [1:0]                state_in;
-    logic [2:0][1:0]           state_chain;
-
-    for (genvar q = 0; q < 4; q++) begin : g_rate
-      assign rate_zero[q] = rate_entry(thread_word[c_thread[side]], 4 * q);
-      assign rate_one[q]  = rate_entry(thread_word[c_thread[side]], 4 * q + 1);
-      assign rate_base[q] = rate_entry(thread_word[c_thread[side]], 4 * q + 2);
-    end
+    logic [1:0]      state_in;
+    logic [2:0][1:0] state_chain;
 
     if (side == 0) begin : g_state_first
-      assign state_in = c_first ? c_state : d_state[1];
+      assign state_in = p_first ? p_state : d_state[1];
     end else begin : g_state_second
       assign state_in = d_state[0];
     end
@@ -382,103 +506,54 @@ module rdoq_engine
     assign state_chain[0] = state_in;
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_decide_slot
-      cost_position_t           position;
-      logic signed [19:0]       upper_zero;
-      logic signed [19:0]       lower_zero;
-      logic signed [19:0]       upper_lower;
-      logic                     level_one;
-      logic                     level_two;
-      logic [3:0]               pick_upper;
-      logic [3:0]               pick_lower;
-      logic [3:0][1:0]          next_state;
-      chosen_t [3:0]            choice;
-      logic [MAG_BITS-1:0]      lower_level;
+      pick_position_t               position;
+      logic [1:0]                   state;
+      logic                         upper;
+      logic                         lower;
+      logic [RATE_BITS-1:0]         rate_zero;
+      logic [RATE_BITS-1:0]         rate_one;
+      logic [RATE_BITS-1:0]         rate_base;
+      logic [RATE_BITS-1:0]         rate;
+      logic signed [DELTA_BITS-1:0] delta;
+      logic [LEVEL_BITS-1:0]        level;
+      logic                         nonzero;
+      logic [1:0]                   next_state;
 
-      assign position    = c_position[side][slot];
-      assign upper_zero  = window(position.upper_zero);
-      assign lower_zero  = window(position.lower_zero);
-      assign upper_lower = window(position.upper_lower);
-      assign level_one   = (position.level == MAG_BITS'(1));
-      assign level_two   = (position.level == MAG_BITS'(2));
-      assign lower_level = position.level - MAG_BITS'(1);
+      assign position = p_position[side][slot];
+      assign state    = state_chain[slot];
+      assign upper    = position.pick_upper[state];
+      assign lower    = position.pick_lower[state];
 
-      for (genvar q = 0; q < 4; q++) begin : g_state
-        logic [RATE_BITS-1:0] upper_rate;
-        logic [RATE_BITS-1:0] lower_rate;
-        logic signed [19:0]   upper_vs_zero;
-        logic signed [19:0]   lower_vs_zero;
-        logic signed [19:0]   upper_vs_lower;
-        logic                 upper_wins_zero;
-        logic                 lower_wins_zero;
-        logic                 upper_wins_lower;
-        logic [1:0]           class_chosen;
+      assign rate_zero = thread_word[p_thread[side]][RATE_BITS * {state, 2'd0} +: RATE_BITS];
+      assign rate_one  = thread_word[p_thread[side]][RATE_BITS * {state, 2'd1} +: RATE_BITS];
+      assign rate_base = thread_word[p_thread[side]][RATE_BITS * {state, 2'd2} +: RATE_BITS];
 
-        assign upper_rate = level_one ? rate_one[q] : rate_base[q];
-        assign lower_rate = level_two ? rate_one[q] : rate_base[q];
-
-        // J(a, q) - J(b, q), exact within the window
-        assign upper_vs_zero  = upper_zero + 20'(upper_rate) - 20'(rate_zero[q]);
-        assign lower_vs_zero  = lower_zero + 20'(lower_rate) - 20'(rate_zero[q]);
-        assign upper_vs_lower = upper_lower + 20'(upper_rate) - 20'(lower_rate);
-
-        assign upper_wins_zero  = upper_vs_zero[19];
-        assign lower_wins_zero  = lower_vs_zero[19];
-        assign upper_wins_lower = upper_vs_lower[19];
-
-        // Ties keep the smaller level
-        always_comb begin
-          pick_upper[q] = 1'b0;
-          pick_lower[q] = 1'b0;
-          if (position.level == '0) begin
-            pick_upper[q] = 1'b0;
-          end else if (level_one) begin
-            pick_upper[q] = upper_wins_zero;
-          end else begin
-            pick_upper[q] = upper_wins_zero & upper_wins_lower;
-            pick_lower[q] = lower_wins_zero & ~upper_wins_lower;
-          end
-        end
-
-        always_comb begin
-          if (pick_upper[q]) begin
-            class_chosen = level_one ? 2'd1 : 2'd2;
-          end else if (pick_lower[q]) begin
-            class_chosen = level_two ? 2'd1 : 2'd2;
-          end else begin
-            class_chosen = 2'd0;
-          end
-        end
-
-        always_comb begin
-          case (class_chosen)
-            2'd0:    next_state[q] = (q >= 2) ? 2'd1 : 2'd0;
-            2'd1:    next_state[q] = 2'd2;
-            default: next_state[q] = 2'd3;
-          endcase
-        end
-
-        always_comb begin
-          if (pick_upper[q]) begin
-            choice[q].level   = position.sign ? -LEVEL_BITS'(position.level) : LEVEL_BITS'(position.level);
-            choice[q].nonzero = 1'b1;
-            choice[q].delta   = position.upper_zero;
-            choice[q].rate    = upper_rate;
-          end else if (pick_lower[q]) begin
-            choice[q].level   = position.sign ? -LEVEL_BITS'(lower_level) : LEVEL_BITS'(lower_level);
-            choice[q].nonzero = 1'b1;
-            choice[q].delta   = position.lower_zero;
-            choice[q].rate    = lower_rate;
-          end else begin
-            choice[q].level   = '0;
-            choice[q].nonzero = 1'b0;
-            choice[q].delta   = '0;
-            choice[q].rate    = rate_zero[q];
-          end
+      always_comb begin
+        if (upper) begin
+          level                      = position.upper_level;
+          nonzero                    = 1'b1;
+          delta                      = position.upper_zero;
+          rate                       = position.level_one ? rate_one : rate_base;
+          next_state                 = position.level_one ? 2'd2 : 2'd3;
+        end else if (lower) begin
+          level                      = position.lower_level;
+          nonzero                    = 1'b1;
+          delta                      = position.lower_zero;
+          rate                       = position.level_two ? rate_one : rate_base;
+          next_state                 = position.level_two ? 2'd2 : 2'd3;
+        end else begin
+          level                      = '0;
+          nonzero                    = 1'b0;
+          delta                      = '0;
+          rate                       = rate_zero;
+          next_state                 = {1'b0, state[1]};
         end
       end
 
-      assign chosen[side][slot]      = choice[state_chain[slot]];
-      assign state_chain[slot + 1]   = next_state[state_chain[slot]];
+      assign chosen[side][slot].level   = level;
+      assign chosen[side][slot].nonzero = nonzero;
+      assign chosen[side][slot].cost    = CHOICE_BITS'(delta) + $signed({1'b0, rate});
+      assign state_chain[slot + 1]      = next_state;
     end
 
     assign state_out[side] = state_chain[2];
@@ -493,26 +568,28 @@ module rdoq_engine
   logic                             d_tu_last;
   chosen_t [SIDES-1:0][1:0]         d_chosen;
   logic [SIDES-1:0][DIST_BITS:0]    d_zero_pair;
+  logic signed [RATE_BITS:0]        d_start_rate;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       d_valid <= '0;
     end else if (advance_engine) begin
-      d_valid <= c_valid;
+      d_valid <= p_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance_engine) begin
-      d_thread    <= c_thread;
-      d_step      <= c_step;
-      d_first     <= c_first;
-      d_index     <= c_index;
-      d_tu_first  <= c_tu_first;
-      d_tu_last   <= c_tu_last;
-      d_chosen    <= chosen;
-      d_zero_pair <= c_zero_pair;
-      d_state     <= state_out;
+      d_thread     <= p_thread;
+      d_step       <= p_step;
+      d_first      <= p_first;
+      d_index      <= p_index;
+      d_tu_first   <= p_tu_first;
+      d_tu_last    <= p_tu_last;
+      d_chosen     <= chosen;
+      d_zero_pair  <= p_zero_pair;
+      d_state      <= state_out;
+      d_start_rate <= start_rate;
     end
   end
 
@@ -575,8 +652,6 @@ module rdoq_engine
     sum_t                        sum_in;
     logic                        first;
     logic [255:0]                word;
-    logic signed [SUM_BITS-1:0]  start_rate;
-    logic signed [SUM_BITS-1:0]  skip_rate;
     logic [3:0]                  high;
 
     assign first = (side == 0) && d_first;
@@ -585,7 +660,7 @@ module rdoq_engine
 
     always_comb begin
       if (first) begin
-        sum_in.difference = '0;
+        sum_in.difference = SUM_BITS'(d_start_rate);
         sum_in.zero_sum   = '0;
         sum_in.nonzero    = 1'b0;
         sum_in.position   = '0;
@@ -594,12 +669,8 @@ module rdoq_engine
         sum_in.index      = d_index;
         sum_in.tu_first   = d_tu_first;
         sum_in.tu_last    = d_tu_last;
-        start_rate        = SUM_BITS'(rate_entry(word, 7));
-        skip_rate         = SUM_BITS'(rate_entry(word, 11));
       end else begin
         sum_in            = s_sum[1 - side];
-        start_rate        = '0;
-        skip_rate         = '0;
       end
       sum_in.last   = (side == 1) && (d_step[side] == 2'd3);
       sum_in.thread = d_thread[side];
@@ -607,9 +678,7 @@ module rdoq_engine
 
     always_comb begin
       sum_next[side]            = sum_in;
-      sum_next[side].difference = sum_in.difference + start_rate - skip_rate
-                                + SUM_BITS'(d_chosen[side][0].delta) + SUM_BITS'(d_chosen[side][0].rate)
-                                + SUM_BITS'(d_chosen[side][1].delta) + SUM_BITS'(d_chosen[side][1].rate);
+      sum_next[side].difference = sum_in.difference + SUM_BITS'(d_chosen[side][0].cost) + SUM_BITS'(d_chosen[side][1].cost);
       sum_next[side].zero_sum   = sum_in.zero_sum + 28'(d_zero_pair[side]);
       if (!sum_in.nonzero && d_chosen[side][0].nonzero) begin
         sum_next[side].nonzero  = 1'b1;

@@ -44,40 +44,90 @@ module rdoq_settle
 
   // Groups start in strictly increasing cycles and take the same number of
   // cycles in either engine, so they arrive in processing order and at most
-  // one per cycle.
+  // one per cycle. The selected group is registered beside the search, since
+  // the engines' results come from across the center.
   logic                          engine;
   logic                          arrive;
-  logic signed [39:0]            difference;
-  logic [27:0]                   zero_sum;
   logic                          nonzero;
-  logic [3:0]                    position;
   logic [RATE_BITS-1:0]          rate_skip;
-  logic [RATE_BITS-1:0]          rate_last;
-  logic [5:0]                    index;
   logic                          tu_first;
   logic                          tu_last;
   logic                          own_flag;
 
-  assign engine     = engine_valid[1];
-  assign arrive     = (|engine_valid) & advance_settle;
-  assign difference = engine_difference[engine];
-  assign zero_sum   = engine_zero_sum[engine];
-  assign nonzero    = engine_nonzero[engine];
-  assign position   = engine_position[engine];
-  assign rate_skip  = engine_rate_skip[engine];
-  assign rate_last  = engine_rate_last[engine];
-  assign index      = engine_index[engine];
-  assign tu_first   = engine_tu_first[engine];
-  assign tu_last    = engine_tu_last[engine];
+  logic                          g_arrive;
+  logic [15:0][LEVEL_BITS-1:0]   g_levels;
+  logic signed [39:0]            g_difference;
+  logic [27:0]                   g_zero_sum;
+  logic                          g_nonzero;
+  logic [3:0]                    g_position;
+  logic [RATE_BITS-1:0]          g_rate_skip;
+  logic [RATE_BITS-1:0]          g_rate_last;
+  logic [5:0]                    g_index;
+  logic                          g_tu_first;
+  logic                          g_tu_last;
+
+  assign engine = engine_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      g_arrive <= 1'b0;
+    end else if (advance_settle) begin
+      g_arrive <= |engine_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_settle & (|engine_valid)) begin
+      g_levels     <= engine_levels[engine];
+      g_difference <= engine_difference[engine];
+      g_zero_sum   <= engine_zero_sum[engine];
+      g_nonzero    <= engine_nonzero[engine];
+      g_position   <= engine_position[engine];
+      g_rate_skip  <= engine_rate_skip[engine];
+      g_rate_last  <= engine_rate_last[engine];
+      g_index      <= engine_index[engine];
+      g_tu_first   <= engine_tu_first[engine];
+      g_tu_last    <= engine_tu_last[engine];
+    end
+  end
+
+  assign arrive    = g_arrive & advance_settle;
+  assign nonzero   = g_nonzero;
+  assign rate_skip = g_rate_skip;
+  assign tu_first  = g_tu_first;
+  assign tu_last   = g_tu_last;
 
   // Own flag: some level non-zero and Jc < Js
-  assign own_flag = nonzero & difference[39];
+  assign own_flag = nonzero & g_difference[39];
 
-  assign group_write  = arrive;
-  assign group_levels = engine_levels[engine];
-  assign group_coded  = own_flag;
-  assign group_tu_end = tu_last;
-  assign tu_done      = arrive & tu_last;
+  assign tu_done = arrive & tu_last;
+
+  // Group output register, one cycle ahead of the TU result
+  logic                        o_write;
+  logic [15:0][LEVEL_BITS-1:0] o_levels;
+  logic                        o_coded;
+  logic                        o_tu_end;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      o_write <= 1'b0;
+    end else if (advance_settle) begin
+      o_write <= g_arrive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      o_levels <= g_levels;
+      o_coded  <= own_flag;
+      o_tu_end <= tu_last;
+    end
+  end
+
+  assign group_write  = o_write & advance_settle;
+  assign group_levels = o_levels;
+  assign group_coded  = o_coded;
+  assign group_tu_end = o_tu_end;
 
   // ==========================================================================
   // Last-group search
@@ -103,11 +153,11 @@ module rdoq_settle
   assign running_in  = tu_first ? '0 : running;
   assign total_in    = tu_first ? '0 : total;
   assign found_in    = tu_first ? 1'b0 : found;
-  assign coded_extra = own_flag ? WIDE_BITS'(difference) : '0;
-  assign candidate   = running_in + WIDE_BITS'(rate_last);
+  assign coded_extra = own_flag ? WIDE_BITS'(g_difference) : '0;
+  assign candidate   = running_in + WIDE_BITS'(g_rate_last);
 
   // A candidate that equals or beats the best so far replaces it
-  assign margin  = best - running_in - WIDE_BITS'(rate_last);
+  assign margin  = best - running_in - WIDE_BITS'(g_rate_last);
   assign replace = own_flag & (~found_in | ~margin[WIDE_BITS-1]);
 
   always_ff @(posedge clk) begin
@@ -121,11 +171,11 @@ module rdoq_settle
   always_ff @(posedge clk) begin
     if (arrive) begin
       running <= running_in - WIDE_BITS'(rate_skip) - coded_extra;
-      total   <= total_in + {zero_sum, 8'h00} + WIDE_BITS'(rate_skip) + coded_extra;
+      total   <= total_in + {g_zero_sum, 8'h00} + WIDE_BITS'(rate_skip) + coded_extra;
       found   <= found_in | replace;
       if (replace) begin
         best     <= candidate;
-        best_pos <= {index, position};
+        best_pos <= {g_index, g_position};
       end
     end
   end
@@ -134,10 +184,13 @@ module rdoq_settle
   // TU result
   // ==========================================================================
 
+  // The result is registered, and reaches the output one cycle after the
+  // TU's last group as the output expects.
   logic                 tu_coded;
   logic [WIDE_BITS-1:0] cost_zero;
   logic [WIDE_BITS-1:0] cost_coded;
   logic [WIDE_BITS-1:0] cost;
+  logic                 result_pending;
 
   // Coded only when the best candidate is strictly below the all-zero cost
   assign tu_coded   = found & (best < running);
@@ -145,10 +198,23 @@ module rdoq_settle
   assign cost_coded = total + best;
   assign cost       = tu_coded ? cost_coded : cost_zero;
 
-  assign result_write    = final_pending & advance_settle;
-  assign result_coded    = tu_coded;
-  assign result_last_pos = tu_coded ? best_pos : '0;
-  assign result_cost     = (|cost[WIDE_BITS-1:COST_BITS]) ? '1 : cost[COST_BITS-1:0];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_pending <= 1'b0;
+    end else if (advance_settle) begin
+      result_pending <= final_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_settle & final_pending) begin
+      result_coded    <= tu_coded;
+      result_last_pos <= tu_coded ? best_pos : '0;
+      result_cost     <= (|cost[WIDE_BITS-1:COST_BITS]) ? '1 : cost[COST_BITS-1:0];
+    end
+  end
+
+  assign result_write = result_pending & advance_settle;
 
   // ==========================================================================
   // Order check
@@ -158,19 +224,24 @@ module rdoq_settle
   logic [5:0] last_index;
 
   always_ff @(posedge clk) begin
+    if (!reset && advance_settle) begin
+      assert (!(engine_valid[0] & engine_valid[1]))
+        else $error("both engines delivered a group in one cycle");
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       expect_first <= 1'b1;
     end else if (arrive) begin
-      assert (!(engine_valid[0] & engine_valid[1]))
-        else $error("both engines delivered a group in one cycle");
       assert (tu_first == expect_first)
-        else $error("group %0d out of TU order", index);
-      assert (tu_first || index == last_index - 6'd1)
-        else $error("group %0d follows group %0d", index, last_index);
-      assert (!tu_last || index == '0)
-        else $error("TU ends at group %0d", index);
+        else $error("group %0d out of TU order", g_index);
+      assert (tu_first || g_index == last_index - 6'd1)
+        else $error("group %0d follows group %0d", g_index, last_index);
+      assert (!tu_last || g_index == '0)
+        else $error("TU ends at group %0d", g_index);
       expect_first <= tu_last;
-      last_index   <= index;
+      last_index   <= g_index;
     end
   end
 
