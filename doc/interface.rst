@@ -7,8 +7,9 @@ RDOQ quantizer: interface
 
 All ports but the register port and ``cfg_*`` are timed on ``clk``. A
 transfer on a valid/ready port happens in a cycle in which both are high at
-the rising edge. No output depends on an input of the same clock in the same
-cycle. The budgets count from the mean clock arrival at the registers.
+the rising edge. A sender may drop its valid before the transfer, and a beat is taken
+only in a cycle in which valid and ready are both high. No output depends on
+an input of the same clock in the same cycle. The budgets count from the mean clock arrival at the registers.
 
 .. table:: Ports
 
@@ -149,8 +150,9 @@ The port is a four-phase request and acknowledge on ``cfg_clk``. The host
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
 holds them until ``reg_ack`` rises. It then drops ``reg_req``, and the block
 drops ``reg_ack`` after that. ``reg_rdata`` is valid while ``reg_ack`` is high
-after a read, and is 0 after a write. The host raises the next request only
-after ``reg_ack`` has fallen.
+after a read, and is 0 after a write. ``reg_ack`` stays high, with
+``reg_rdata`` unchanged, for as long as the host holds ``reg_req``. The host
+raises the next request only after ``reg_ack`` has fallen.
 
 Every access is performed in the core domain. An access takes a few core and
 configuration cycles, and a rate-table command waits as section 5.3 says.
@@ -240,5 +242,6 @@ the same way on ``cfg_clk``.
 After a core reset the next beat taken must be the first beat of a TU. A
 register access that was under way in the core when the core reset came is
 performed again after the reset, which has the same effect, and is
-acknowledged once. The first cycle after either reset ends is an ordinary
+acknowledged once. A write of RATE_LOAD = 1 under way therefore sets LOAD again
+after the reset clears it. The first cycle after either reset ends is an ordinary
 cycle: a transfer offered in it is taken as usual.

@@ -57,12 +57,6 @@ export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 
-# ABC maps a path only until it fits its target and gives the rest to area.
-# At the 1000 ps period every stage came out at 750 to 800 ps, and placement
-# in the strip, scan flops and derates then cost up to 450 ps, so the target
-# leaves that margin in the logic.
-export ABC_CLOCK_PERIOD_IN_PS = 650
-
 # Every module stays a level of hierarchy in the netlist, so cells carry
 # their unit's name and flat optimization cannot merge the duplicated
 # fan-out and reset-tree flops of different units

@@ -266,7 +266,8 @@ module rdoq_tb;
   bit           req_previous;
   logic [31:0]  rdata_previous;
   bit           access_pending;
-  longint       access_start_cycle;
+  bit           access_acked;
+  int           host_hold_max;
 
   // Counts
   int           tus_checked;
@@ -305,8 +306,8 @@ module rdoq_tb;
     if (tus_checked + tus_dropped != tus_accepted) begin
       fail($sformatf("%0d TUs accepted but %0d checked and %0d dropped by resets", tus_accepted, tus_checked, tus_dropped));
     end
-    $display("checked %0d TUs, %0d level beats, %0d register reads, %0d register writes, %0d snapshot writes, %0d stalled output cycles",
-             tus_checked, beats_checked, reads_checked, writes_acked, snap_writes, stalled_cycles);
+    $display("checked %0d TUs, %0d level beats, %0d register reads, %0d register writes, %0d snapshot writes, %0d stalled output cycles, in %0d cycles",
+             tus_checked, beats_checked, reads_checked, writes_acked, snap_writes, stalled_cycles, cycle);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -940,7 +941,7 @@ module rdoq_tb;
     reg_addr = address;
     reg_wdata = data;
     access_pending = 1'b1;
-    access_start_cycle = cycle;
+    access_acked = 1'b0;
 
     cut = 1'b0;
     forever begin
@@ -966,6 +967,7 @@ module rdoq_tb;
     end
 
     // Acknowledged
+    access_acked = 1'b1;
     rdata = reg_rdata;
     if (pending_version >= 0) version_acked = pending_version;
     else version_acked = version_requested;
@@ -994,6 +996,8 @@ module rdoq_tb;
       reads_checked++;
     end
 
+    // A slow host holds the request a little after the acknowledge
+    if (host_hold_max > 0) cfg_cycles(rng.below(host_hold_max + 1));
     reg_req = 1'b0;
     reg_write = 1'(rng.next());
     reg_addr = 12'(rng.next());
@@ -1099,6 +1103,7 @@ module rdoq_tb;
     coef_gap_max = 1;
     stall_percent = 0;
     stall_max = 1;
+    host_hold_max = 0;
     plan_operands();
     foreach (rate_plan[i]) rate_plan[i] = random_rate_word();
 
@@ -1188,6 +1193,7 @@ module rdoq_tb;
     coef_gap_max = 5;
     stall_percent = 20;
     stall_max = 9;
+    host_hold_max = 2;
     for (int i = 0; i < 160; i++) begin
       int qp;
       qp = rng.percent(5) ? rng.range(80, 127) : pick(qps);
@@ -1221,6 +1227,8 @@ module rdoq_tb;
     logic [11:0] unmapped [$] = '{12'h050, 12'h07F, 12'h0D0, 12'h0FF, 12'h10B, 12'h10F, 12'h110, 12'h1FF,
                                  12'h200, 12'h480, 12'h800, 12'h880, 12'h908, 12'hFFF};
     rate_word_t  word;
+
+    host_hold_max = 3;
 
     // Operand tables with junk in the unused bits
     for (int qp = 0; qp < QP_COUNT; qp++) begin
@@ -1281,6 +1289,11 @@ module rdoq_tb;
   // Run: core reset alone in mid-traffic
   // ==========================================================================
 
+  function automatic bit mid_tu32(int beats);
+    if (input_tu == null) return 1'b0;
+    return input_tu.tu.size == 3 && input_tu.beats_in >= beats && input_tu.beats_in < 100;
+  endfunction
+
   function automatic bit core_busy();
     if (input_tu == null || expected.size() == 0) return 1'b0;
     return input_tu.beats_in > 0 && expected[0].next_beat > 0;
@@ -1314,6 +1327,7 @@ module rdoq_tb;
     logic [31:0] rdata;
     bit          done;
     rate_word_t  word;
+    int          tries;
 
     load_operands(qps);
     load_rates('{0, 1, 2, 3});
@@ -1323,22 +1337,29 @@ module rdoq_tb;
     stall_percent = 25;
     stall_max = 6;
 
-    // Reset with a commit waiting in the core and snapshot writes offered
+    // Reset with a commit waiting in the core and snapshot writes offered.
+    // The commit is sent early in a 32x32 TU, so that the input is still
+    // under way when the reset comes.
     send_traffic(10, qps, 1);
-    wait_busy_core();
     word = random_rate_word();
-    rate_plan[48 + 3] = word;
+    for (int part = 0; part < 8; part++) reg_write_word(STAGE_BASE + 12'(part), word[32 * part +: 32]);
+    rate_plan[51] = word;
+    tries = 0;
+    while (!(core_busy() && mid_tu32(4) && !mid_tu32(24))) begin
+      @(negedge clk);
+      tries++;
+      if (tries > 5000) fail("reset_core: no 32x32 TU starting while output was under way");
+    end
     fork
-      commit_word(48 + 3, word);
+      reg_write_word(RATE_COMMIT, 32'd51);
       begin
-        while (!(reg_req && reg_addr == RATE_COMMIT)) @(negedge clk);
-        cfg_cycles(6);
+        while (!reg_req) @(negedge clk);
+        cfg_cycles(5);
         @(negedge clk);
-        if (reg_ack) fail("reset_core: commit acknowledged while a TU was in the engines");
-        wait_busy_core();
+        if (access_acked || reg_ack) fail("reset_core: commit acknowledged while a TU was in the engines");
+        if (!core_busy()) fail("reset_core: input and output not under way when the reset came");
         for (int i = 0; i < 8; i++) send_snapshot(8'(240 + i), random_word64());
         stall_percent = 0;
-        send_traffic(6, qps, 1);
         pulse_core_reset(20);
       end
     join
@@ -1419,7 +1440,7 @@ module rdoq_tb;
         while (!(harmless_started && reg_req)) @(negedge cfg_clk);
         harmless_started = 1'b0;
         cfg_cycles(8);
-        if (!reg_ack) waited = 1'b1;
+        if (!reg_ack && !access_acked) waited = 1'b1;
         cfg_rst_n = 1'b0;
         cfg_cycles(10);
       end
@@ -1482,6 +1503,24 @@ module rdoq_tb;
       end
     join
 
+    // Reset while reg_ack is high, the request held until the reset has acted
+    @(negedge cfg_clk);
+    while (reg_ack) @(negedge cfg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = DEQUANT_BASE + 12'd16;
+    access_pending = 1'b1;
+    @(negedge cfg_clk);
+    while (!reg_ack) @(negedge cfg_clk);
+    if (reg_rdata != register_value(DEQUANT_BASE + 12'd16)) fail("reset_cfg: read before the reset returned wrong data");
+    reads_checked++;
+    cfg_rst_n = 1'b0;
+    cfg_cycles(CFG_RESET_SETTLE + 2);
+    reg_req = 1'b0;
+    cfg_cycles(4);
+    cfg_rst_n = 1'b1;
+    access_pending = 1'b0;
+
     // Traffic carried on through the resets
     reg_read_check(SCALE_BASE + 12'd16);
     wait_idle();
@@ -1540,7 +1579,6 @@ module rdoq_tb;
   task automatic run_extremes();
     int     qps [$] = '{0, 1, 40, 79};
     rdoq_tu tu;
-    int     costs_before;
 
     // Largest scale at QP 1 and no scale at QP 40
     scale_plan[1] = 16'hFFFF;
@@ -1607,7 +1645,6 @@ module rdoq_tb;
     for (int i = 0; i < 120; i++) send(make_tu(i % 3 == 2, 2, rng.percent(50), rng.below(256), LATTICE));
     wait_idle();
 
-    costs_before = saturated_costs;
     $display("extremes: %0d clipped levels, %0d saturated costs, ties: %0d level, %0d group flag, %0d last group, %0d uncoded TU",
              clipped_levels, saturated_costs, level_ties, flag_ties, last_ties, uncoded_ties);
     if (clipped_levels == 0) fail("extremes: no level was clipped to 2047");
@@ -1619,10 +1656,6 @@ module rdoq_tb;
   // Run: rate-table commits under traffic
   // ==========================================================================
 
-  function automatic bit mid_tu32(int beats);
-    if (input_tu == null) return 1'b0;
-    return input_tu.tu.size == 3 && input_tu.beats_in >= beats && input_tu.beats_in < 100;
-  endfunction
 
   // Wait until a 32x32 TU has sent some of its beats
   task automatic wait_mid_tu32(int beats);
@@ -1766,6 +1799,32 @@ module rdoq_tb;
   // Run: case file
   // ==========================================================================
 
+  // Field widths of each record in hex digits, 0 for a one-digit flag
+  function automatic bit record_shape_ok(string line, int widths [$]);
+    string tokens [$];
+    string token;
+    token = "";
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " ") begin
+        if (token != "") tokens.push_back(token);
+        token = "";
+      end else begin
+        token = {token, string'(line[i])};
+      end
+    end
+    if (token != "") tokens.push_back(token);
+    if (tokens.size() != widths.size() + 1) return 1'b0;
+    foreach (widths[i]) begin
+      token = tokens[i + 1];
+      if (widths[i] == 0 && !(token == "0" || token == "1")) return 1'b0;
+      if (widths[i] > 0 && token.len() != widths[i]) return 1'b0;
+      for (int k = 0; k < token.len(); k++) begin
+        if (!((token[k] >= "0" && token[k] <= "9") || (token[k] >= "a" && token[k] <= "f") || (token[k] >= "A" && token[k] <= "F"))) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic case_error(int line_number, string text);
     fail($sformatf("case file %s line %0d: %s", case_path, line_number, text));
   endtask
@@ -1807,15 +1866,17 @@ module rdoq_tb;
           logic [15:0] scale;
           logic [31:0] dequant;
           fields = $sscanf(line, "S %h %h %h", qp, scale, dequant);
+          if (!record_shape_ok(line, '{2, 4, 8})) fields = 0;
           if (fields != 3 || qp >= QP_COUNT) case_error(line_number, "bad S record");
           if (tu_count > 0) case_error(line_number, "S record after the first TU");
           reg_write_word(SCALE_BASE + 12'(qp), {16'b0, scale});
-          reg_write_word(DEQUANT_BASE + 12'(qp), dequant & 32'h001F_FFFF);
+          reg_write_word(DEQUANT_BASE + 12'(qp), dequant);
         end
         "R": begin
           int         address;
           rate_word_t word;
           fields = $sscanf(line, "R %h %h", address, word);
+          if (!record_shape_ok(line, '{2, 64})) fields = 0;
           if (fields != 2 || address >= RATE_WORDS) case_error(line_number, "bad R record");
           if (tu_count > 0) case_error(line_number, "R record after the first TU");
           commit_word(address, word);
@@ -1824,12 +1885,14 @@ module rdoq_tb;
           int          address;
           logic [63:0] word;
           fields = $sscanf(line, "P %h %h", address, word);
+          if (!record_shape_ok(line, '{2, 16})) fields = 0;
           if (fields != 2 || address >= SNAPSHOT_WORDS) case_error(line_number, "bad P record");
           if (tu_count > 0) case_error(line_number, "P record after the first TU");
           send_snapshot(8'(address), word);
           wait_idle();
         end
         "T", "X": begin
+          if (line[0] == "X" && line != "X") case_error(line_number, "bad X record");
           if (current != null) begin
             if (beats_in != current.tu.beat_count()) case_error(line_number, "TU has the wrong number of C records");
             if (beats_out != current.tu.beat_count()) case_error(line_number, "TU has the wrong number of L records");
@@ -1845,6 +1908,7 @@ module rdoq_tb;
             int chroma;
             int snapshot;
             fields = $sscanf(line, "T %d %h %d %h", size, qp, chroma, snapshot);
+            if (!record_shape_ok(line, '{1, 2, 0, 2})) fields = 0;
             if (fields != 4 || size > 3 || qp > 127 || chroma > 1 || snapshot > 255) case_error(line_number, "bad T record");
             current = new();
             current.tu = new(size);
@@ -1861,6 +1925,7 @@ module rdoq_tb;
         "C": begin
           logic [127:0] data;
           fields = $sscanf(line, "C %h", data);
+          if (!record_shape_ok(line, '{32})) fields = 0;
           if (fields != 1 || current == null || beats_in >= current.tu.beat_count() || beats_out > 0) case_error(line_number, "bad C record");
           current.tu.set_beat(beats_in, data);
           beats_in++;
@@ -1875,6 +1940,7 @@ module rdoq_tb;
           int    last_pos;
           logic [31:0] cost;
           fields = $sscanf(line, "L %h %d %d %d %d %h %h", data, group_end, group_coded, tu_end, tu_coded, last_pos, cost);
+          if (!record_shape_ok(line, '{24, 0, 0, 0, 0, 3, 8})) fields = 0;
           if (fields != 7 || current == null || beats_in != current.tu.beat_count() || beats_out >= current.tu.beat_count()) case_error(line_number, "bad L record");
           if (group_end > 1 || group_coded > 1 || tu_end > 1 || tu_coded > 1 || last_pos > 1023) case_error(line_number, "bad field in L record");
           beat.data = data;

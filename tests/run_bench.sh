@@ -44,7 +44,7 @@ fi
 # starting with "- " are the simulator's closing report.
 failed=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s|/|_|g')
   log="$build/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
