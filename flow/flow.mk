@@ -19,14 +19,10 @@ FLOW_PYTHON  ?= python3
 # the flow gives it on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# ABC maps a path only until it fits its target and gives the rest to area.
-# At the 1000 ps period every stage came out at 750 to 800 ps, and placement
-# in the strip, scan flops and derates then cost up to 450 ps, so ABC gets a
-# target of its own (abc_clock_period.txt, in ps) that leaves that margin.
 ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
         DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
         RDOQ_ROOT=$(RDOQ_ROOT) RDOQ_FLOW_DIR=$(RDOQ_FLOW_DIR) RDOQ_RTL_DIR=$(RDOQ_RTL_DIR) \
-        DONT_USE_CELLS='$(FLOW_DONT_USE)' SDC_FILE_CLOCK_PERIOD=$(RDOQ_FLOW_DIR)/abc_clock_period.txt
+        DONT_USE_CELLS='$(FLOW_DONT_USE)'
 STAGE = $(FLOW_PYTHON) $(RDOQ_FLOW_DIR)/stage.py --stamps $(FLOW_STAMPS) --config $(FLOW_CONFIG)
 
 .PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-fails
@@ -37,7 +33,7 @@ STAGE = $(FLOW_PYTHON) $(RDOQ_FLOW_DIR)/stage.py --stamps $(FLOW_STAMPS) --confi
 
 synth:
 	$(STAGE) synth \
-	  --inputs $(sort $(wildcard $(RDOQ_RTL_DIR)/*.sv)) $(RDOQ_ROOT)/constraints/rdoq_func.sdc $(RDOQ_FLOW_DIR)/abc_clock_period.txt \
+	  --inputs $(sort $(wildcard $(RDOQ_RTL_DIR)/*.sv)) $(RDOQ_ROOT)/constraints/rdoq_func.sdc \
 	  --sections Design Macros Corners Synthesis --settings '$(FLOW_DONT_USE)' \
 	  --outputs $(FLOW_RESULTS)/1_synth.odb \
 	  -- $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
