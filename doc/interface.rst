@@ -109,6 +109,27 @@ With ``lvl_ready`` held high, a 32x32 TU's cost beat is taken at most
 a stream of 32x32 TUs is taken at one TU per at most the same number of
 cycles.
 
+A TU sent to an idle block (no TU in flight and the output drained), with
+``coef_valid`` high on every beat and ``lvl_ready`` held high, has the
+latency below. It is counted from the handshake of the TU's last coefficient
+beat to the handshake of its last level beat (``lvl_tu_end``). Where two
+values are given, the TU takes one or the other, by the phase of the rate
+engines' alternating threads when its groups arrive. That phase is not seen
+at the ports, and both values occur in normal use. The figures were measured
+by the testbench's operands run, in the 4-lane build and in a build at 8
+lanes, and that run fails when a TU takes any other count.
+
+.. table:: Latency of an isolated TU, idle block, lvl_ready high (cycles)
+
+   =======  ===========  ===========
+   TU       4 lanes      8 lanes
+   =======  ===========  ===========
+   4x4      30 or 31     29 or 30
+   8x8      42 or 43     36
+   16x16    90 or 91     60
+   32x32    282 or 283   156
+   =======  ===========  ===========
+
 4. Snapshot writes
 ==================
 

@@ -290,6 +290,7 @@ module rdoq_tb;
   longint       tu32_first [$];
   longint       tu32_last [$];
   longint       tu32_cost [$];
+  longint       tu_latency;
 
   // ==========================================================================
   // Failure and completion
@@ -800,6 +801,7 @@ module rdoq_tb;
     head.next_beat++;
     beats_checked++;
     if (head.next_beat == head.candidates[0].beats.size()) begin
+      tu_latency = cycle - head.last_cycle;
       if (head.tu.size == 3) begin
         tu32_first.push_back(head.first_cycle);
         tu32_last.push_back(head.last_cycle);
@@ -1146,6 +1148,69 @@ module rdoq_tb;
   function automatic int pick(int choices [$]);
     return choices[rng.below(choices.size())];
   endfunction
+
+  // ==========================================================================
+  // Latency of an isolated TU
+  // ==========================================================================
+
+  // Cycles from the last coefficient beat to the last level beat of a TU sent
+  // to an idle block with lvl_ready high, fewest and most, by size. The count
+  // can take two values one cycle apart, since a thread starts its group only
+  // in its own phase of the engine.
+  function automatic int isolated_latency(int size, bit most);
+    int four_lanes  [4][2] = '{'{30, 31}, '{42, 43}, '{90, 91}, '{282, 283}};
+    int eight_lanes [4][2] = '{'{29, 30}, '{36, 36}, '{60, 60}, '{156, 156}};
+    if (LANES == 4) return four_lanes[size][most];
+    if (LANES == 8) return eight_lanes[size][most];
+    return -1;
+  endfunction
+
+  // Eight TUs of each size, each sent to the drained block with its last beat
+  // on even and odd cycles in turn, so that both phases are met
+  task automatic check_isolated_latency(int qp);
+    longint measured [4][8];
+    longint fewest;
+    longint most;
+    string  line;
+    if (coef_gap_percent != 0 || stall_percent != 0) fail("bench error: isolated latency measured with gaps or stalls");
+    for (int size = 0; size < 4; size++) begin
+      rdoq_tu tu;
+      int     parity;
+      for (int k = 0; k < 8; k++) begin
+        tu = make_tu(size, qp, 1'(k / 2), rng.below(256), (k < 4) ? NATURAL : UNIFORM);
+        parity = k % 2;
+        wait_idle();
+
+        // Queued between falling edges, the first beat is taken in the next
+        // cycle and the others follow without a gap.
+        @(posedge clk);
+        while ((cycle + tu.beat_count()) % 2 != parity) @(posedge clk);
+        send(tu);
+        wait_idle();
+        if (last_started.last_cycle % 2 != parity) fail("bench error: isolated TU ended on the wrong cycle");
+        measured[size][k] = tu_latency;
+      end
+    end
+
+    for (int size = 0; size < 4; size++) begin
+      line = $sformatf("isolated %0dx%0d TU latency at %0d lanes, cycles:", 4 << size, 4 << size, LANES);
+      for (int k = 0; k < 8; k++) line = {line, $sformatf(" %0d", measured[size][k])};
+      $display("%s", line);
+    end
+    for (int size = 0; size < 4; size++) begin
+      if (isolated_latency(size, 0) < 0) fail($sformatf("no isolated TU latency is given for %0d lanes", LANES));
+      fewest = measured[size][0];
+      most = measured[size][0];
+      for (int k = 1; k < 8; k++) begin
+        if (measured[size][k] < fewest) fewest = measured[size][k];
+        if (measured[size][k] > most) most = measured[size][k];
+      end
+      if (fewest != isolated_latency(size, 0) || most != isolated_latency(size, 1)) begin
+        fail($sformatf("isolated %0dx%0d TUs took %0d to %0d cycles from the last coefficient beat to the last level beat, not %0d to %0d",
+                       4 << size, 4 << size, fewest, most, isolated_latency(size, 0), isolated_latency(size, 1)));
+      end
+    end
+  endtask
 
   // ==========================================================================
   // Run: workload
@@ -1763,6 +1828,7 @@ module rdoq_tb;
     load_operands(qps);
     load_rates('{0, 1, 2, 3});
     fill_snapshots();
+    check_isolated_latency(qps[0]);
 
     for (int round = 0; round < 8; round++) begin
       int qp;
