@@ -124,10 +124,10 @@ lanes, and that run fails when a TU takes any other count.
    =======  ===========  ===========
    TU       4 lanes      8 lanes
    =======  ===========  ===========
-   4x4      30 or 31     29 or 30
-   8x8      42 or 43     36
-   16x16    90 or 91     60
-   32x32    282 or 283   156
+   4x4      32 or 33     31 or 32
+   8x8      44 or 45     38
+   16x16    92 or 93     62
+   32x32    284 or 285   158
    =======  ===========  ===========
 
 4. Snapshot writes

@@ -328,15 +328,20 @@ given below for both lane counts.
    ======================================  ========  ========
    Last beat to last bank write            1         1
    Read pass, 64 groups                    256       128
-   Bank read and lane pipeline             9         9
+   Bank read and lane pipeline             11        11
    Network transport                       1         1
    Engine, last group                      9         9
    Group settle and last-group search      6         6
    Output register                         1         1
-   Wait for the read pass ahead            0         1
-   Total                                   283       156
+   Thread start, by engine phase           0 or 1    1
+   Total                                   285       158
    Limit, 1024/LANES + 32                  288       160
    ======================================  ========  ========
+
+The totals are the largest latencies that the bench measures (runs
+``test=workload`` and ``test=operands``). A thread starts its group only in
+its own phase of the engine, so an isolated TU at 4 lanes takes one of two
+latencies a cycle apart, as the interface lists.
 
 At 8 lanes a 32x32 TU arrives in 128 beats and is read in 128 cycles, so TUs
 follow each other with a gap of one or two cycles while a pair is freed.

@@ -63,7 +63,7 @@ module rdoq_coef_in
 );
 
   localparam int BEATS       = LANES == 8 ? 2 : 4;
-  localparam int META_STAGES = 8;
+  localparam int META_STAGES = 10;
 
   // Group order
   // Entry {size, index} holds {gx, gy} of the group with that zigzag index

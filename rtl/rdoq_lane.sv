@@ -27,7 +27,7 @@ module rdoq_lane
   output logic [RESULT_BITS-1:0] result
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 10;
 
   // Folded squarer
   // Each cross product of two bits is formed once at double weight, which
@@ -154,7 +154,7 @@ module rdoq_lane
     recon_high_4    <= level_3 * dequant[15:8];
   end
 
-  // Rounded sums of both candidates
+  // Rounded product
   // The product is below 2^27, so an inverse shift of 28 or more gives a
   // reconstruction of 0 and the sums fit in 28 bits.
   logic [27:0] recon_product;
@@ -162,58 +162,91 @@ module rdoq_lane
   logic        sign_5;
   logic [16:0] magnitude_5;
   logic [10:0] level_5;
+  logic [15:0] dequant_5;
   logic [4:0]  recon_shift_5;
   logic        recon_zero_5;
   logic        level_zero_5;
-  logic [27:0] recon_sum0_5;
-  logic [27:0] recon_sum1_5;
+  logic [27:0] recon_rounded_5;
 
   assign recon_product = {1'b0, recon_high_4, 8'd0} + 28'(recon_low_4);
   assign recon_round   = dequant_shift_4 == 6'd0 ? 28'd0 : 28'd1 << (dequant_shift_4[4:0] - 5'd1);
 
   always_ff @(posedge stage_clk[5]) begin
-    sign_5        <= sign_4;
-    magnitude_5   <= magnitude_4;
-    level_5       <= level_4;
-    recon_shift_5 <= dequant_shift_4[4:0];
-    recon_zero_5  <= dequant_shift_4 >= 6'd28;
-    level_zero_5  <= level_4 == 11'd0;
-    recon_sum0_5  <= recon_product + recon_round;
-    recon_sum1_5  <= recon_product + recon_round - 28'(dequant_4);
+    sign_5          <= sign_4;
+    magnitude_5     <= magnitude_4;
+    level_5         <= level_4;
+    dequant_5       <= dequant_4;
+    recon_shift_5   <= dequant_shift_4[4:0];
+    recon_zero_5    <= dequant_shift_4 >= 6'd28;
+    level_zero_5    <= level_4 == 11'd0;
+    recon_rounded_5 <= recon_product + recon_round;
+  end
+
+  // Rounded sums of both candidates
+  logic        sign_6;
+  logic [16:0] magnitude_6;
+  logic [10:0] level_6;
+  logic [4:0]  recon_shift_6;
+  logic        recon_zero_6;
+  logic        level_zero_6;
+  logic [27:0] recon_sum0_6;
+  logic [27:0] recon_sum1_6;
+
+  always_ff @(posedge stage_clk[6]) begin
+    sign_6        <= sign_5;
+    magnitude_6   <= magnitude_5;
+    level_6       <= level_5;
+    recon_shift_6 <= recon_shift_5;
+    recon_zero_6  <= recon_zero_5;
+    level_zero_6  <= level_zero_5;
+    recon_sum0_6  <= recon_rounded_5;
+    recon_sum1_6  <= recon_rounded_5 - 28'(dequant_5);
   end
 
   // ==========================================================================
   // Errors and distortions
   // ==========================================================================
 
-  // Errors, clipped to 32767
+  // Reconstructions
   // A reconstruction above 65535 is held at 65535, which still gives an
   // error of at least 32767 and so the same clipped value.
   logic [27:0] recon0_full;
   logic [27:0] recon1_full;
-  logic [16:0] recon0;
-  logic [16:0] recon1;
+  logic        sign_7;
+  logic [16:0] magnitude_7;
+  logic [10:0] level_7;
+  logic [16:0] recon0_7;
+  logic [16:0] recon1_7;
+
+  assign recon0_full = recon_zero_6 ? 28'd0 : recon_sum0_6 >> recon_shift_6;
+  assign recon1_full = recon_zero_6 || level_zero_6 ? 28'd0 : recon_sum1_6 >> recon_shift_6;
+
+  always_ff @(posedge stage_clk[7]) begin
+    sign_7      <= sign_6;
+    magnitude_7 <= magnitude_6;
+    level_7     <= level_6;
+    recon0_7    <= |recon0_full[27:16] ? 17'hFFFF : {1'b0, recon0_full[15:0]};
+    recon1_7    <= |recon1_full[27:16] ? 17'hFFFF : {1'b0, recon1_full[15:0]};
+  end
+
+  // Errors, clipped to 32767
   logic [16:0] error0_full;
   logic [16:0] error1_full;
-  logic        sign_6;
-  logic [10:0] level_6;
-  logic [14:0] error0_6;
-  logic [14:0] error1_6;
-  logic [14:0] error_zero_6;
+  logic        sign_8;
+  logic [10:0] level_8;
+  logic [14:0] error0_8;
+  logic [14:0] error1_8;
+  logic [14:0] error_zero_8;
 
-  assign recon0_full = recon_zero_5 ? 28'd0 : recon_sum0_5 >> recon_shift_5;
-  assign recon1_full = recon_zero_5 || level_zero_5 ? 28'd0 : recon_sum1_5 >> recon_shift_5;
-  assign recon0      = |recon0_full[27:16] ? 17'hFFFF : {1'b0, recon0_full[15:0]};
-  assign recon1      = |recon1_full[27:16] ? 17'hFFFF : {1'b0, recon1_full[15:0]};
-  assign error0_full = magnitude_5 >= recon0 ? magnitude_5 - recon0 : recon0 - magnitude_5;
-  assign error1_full = magnitude_5 >= recon1 ? magnitude_5 - recon1 : recon1 - magnitude_5;
+  assign error0_full = magnitude_7 >= recon0_7 ? magnitude_7 - recon0_7 : recon0_7 - magnitude_7;
+  assign error1_full = magnitude_7 >= recon1_7 ? magnitude_7 - recon1_7 : recon1_7 - magnitude_7;
 
-  always_ff @(posedge stage_clk[6]) begin
-    sign_6       <= sign_5;
-    level_6      <= level_5;
-    error0_6     <= error0_full > 17'd32767 ? 15'd32767 : error0_full[14:0];
-    error1_6     <= error1_full > 17'd32767 ? 15'd32767 : error1_full[14:0];
-    error_zero_6 <= magnitude_5 > 17'd32767 ? 15'd32767 : magnitude_5[14:0];
+  always_ff @(posedge stage_clk[8]) begin
+    sign_8       <= sign_7;
+    level_8      <= level_7;
+    error0_8     <= error0_full > 17'd32767 ? 15'd32767 : error0_full[14:0];
+    error1_8     <= error1_full > 17'd32767 ? 15'd32767 : error1_full[14:0];
+    error_zero_8 <= magnitude_7 > 17'd32767 ? 15'd32767 : magnitude_7[14:0];
   end
 
   // Squared errors and the lane result register
@@ -221,12 +254,12 @@ module rdoq_lane
   logic [29:0] square1;
   logic [29:0] square_zero;
 
-  assign square0     = square(error0_6);
-  assign square1     = square(error1_6);
-  assign square_zero = square(error_zero_6);
+  assign square0     = square(error0_8);
+  assign square1     = square(error1_8);
+  assign square_zero = square(error_zero_8);
 
-  always_ff @(posedge stage_clk[7]) begin
-    result <= {sign_6, level_6, square0[29:6], square1[29:6], square_zero[29:6]};
+  always_ff @(posedge stage_clk[9]) begin
+    result <= {sign_8, level_8, square0[29:6], square1[29:6], square_zero[29:6]};
   end
 
 endmodule

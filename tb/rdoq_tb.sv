@@ -1158,8 +1158,8 @@ module rdoq_tb;
   // can take two values one cycle apart, since a thread starts its group only
   // in its own phase of the engine.
   function automatic int isolated_latency(int size, bit most);
-    int four_lanes  [4][2] = '{'{30, 31}, '{42, 43}, '{90, 91}, '{282, 283}};
-    int eight_lanes [4][2] = '{'{29, 30}, '{36, 36}, '{60, 60}, '{156, 156}};
+    int four_lanes  [4][2] = '{'{32, 33}, '{44, 45}, '{92, 93}, '{284, 285}};
+    int eight_lanes [4][2] = '{'{31, 32}, '{38, 38}, '{62, 62}, '{158, 158}};
     if (LANES == 4) return four_lanes[size][most];
     if (LANES == 8) return eight_lanes[size][most];
     return -1;

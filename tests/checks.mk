@@ -10,7 +10,7 @@ FOURSTATE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 SCAN_DB           ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SLVT_DB           ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: fourstate fourstate-fails scan-shift scan-shift-fails slvt-share slvt-share-fails
+.PHONY: fourstate fourstate-fails scan-shift scan-shift-fails slvt-share slvt-share-fails regions
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset, on the synthesized netlist
@@ -80,3 +80,12 @@ slvt-share-fails: place
 	  ! $(SLVT_SHARE) --limit $$limit $(SLVT_DB) > $(CHECKS_WORK)/slvt_share_fails.log 2>&1 && \
 	  grep -q "^FAIL slvt share $$share% against a limit of $$limit%" $(CHECKS_WORK)/slvt_share_fails.log && \
 	  echo "slvt-share-fails: a limit of $$limit% failed on a share of $$share%"
+
+# ----------------------------------------------------------------------------
+# Region density and boundary wires, on the placed design
+# ----------------------------------------------------------------------------
+
+REGIONS_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+regions: place
+	openroad -python -exit $(CHECKS_ROOT)/scripts/region_check.py $(REGIONS_DB)
