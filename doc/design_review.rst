@@ -63,4 +63,8 @@ their plusargs (``test=...``).
                    RTL could share a private layout.            are defined in the specification.
    R18   Minor     The time at which a TU samples its snapshot  The sample point is the first-beat handshake,   ``test=snapshot``
                    was undefined.                               and writes in the same cycle are not seen.
+   R19   Minor     At 4 lanes every lane takes its column from  The bank read data is registered at the lane    Placement runs P1 to P3 (bank read
+                   whichever bank holds the row, so half of     before any logic, so the crossing has a whole   paths by unit in ``runs/``)
+                   each bank word crosses the center to the     cycle less the SRAM's access time.
+                   far lanes.
    ====  ========  ===========================================  ==============================================  =====================================

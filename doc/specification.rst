@@ -254,9 +254,8 @@ both banks. At 8 lanes bank 0 of a pair feeds lanes 0 to 3 and bank 1
 feeds lanes 4 to 7, so the network swaps the two lane halves by ``gx[0]``.
 At 4 lanes a group is read one row per cycle, rows 3, 2, 1 and 0 in turn,
 and lane j takes column j from whichever bank holds the row. Every lane then
-reads all four banks, so lanes 0 and 1 stand beside banks a0 and b0 and
-lanes 2 and 3 beside banks a1 and b1, and half of each bank word crosses the
-center to the far lanes.
+reads all four banks, so part of each bank word crosses the center, and the
+read data is registered at the lane before any logic.
 
 The two pairs alternate by TU. The read pass of a TU starts in the cycle
 after its last bank write, because reverse scan starts with the last group to
@@ -402,9 +401,9 @@ at RTL freeze from the synthesized netlist.
    Region       x span          Contents
    ===========  ==============  ============================================================
    West end     0 to 0.08 W     ``u_regs``, reset roots, ``u_tables``, scan inputs
-   West lanes   0.08 to 0.26 W  lanes 0 and 1, banks a0 and b0 on the south edge near 0.17 W
+   West lanes   0.08 to 0.26 W  lanes, banks a0 and b0 on the south edge near 0.17 W
    Center       0.26 to 0.74 W  ``u_coef_in`` at the south, network, engines, settle, output
-   East lanes   0.74 to 0.92 W  lanes 2 and 3, banks a1 and b1 on the south edge near 0.83 W
+   East lanes   0.74 to 0.92 W  lanes, banks a1 and b1 on the south edge near 0.83 W
    East end     0.92 to 1.0 W   scan outputs, spare area for repair
    ===========  ==============  ============================================================
 

@@ -2,16 +2,33 @@
 Run table
 =========
 
-Each row is one run of the flow or of a stage that decided something. The
-record of each run is in the file named in the last column. Figures are at
-the SS corner unless stated, and every figure that depends on an SRAM path
-rests on the typical-only macro views, so it is an estimate.
+Each row is one run of the flow, or of a stage, that decided something. Its
+record is the file in the last column. Timing is at SS in the functional
+view with ideal clocks, 5% derates, 10% on the SRAMs and placement
+parasitics, and hold is at FF. Every figure that depends on an SRAM path
+rests on the typical-only macro views, so it is an estimate. No run has
+reached the clock tree, so overflow and DRC counts are not yet measured.
 
 .. table:: Runs
 
-   ====  ===========  ========  ===========  ========  =======  ========  =====  ==========  ==========================
-   Run   Stage        Lanes     WNS (ps)     TNS (ns)  Hold     Overflow  DRC    Area (um2)  Record
-   ====  ===========  ========  ===========  ========  =======  ========  =====  ==========  ==========================
-   S1    synthesis    8         n/a          n/a       n/a      n/a       n/a    26,800      first_synthesis.rst
-   S2    synthesis    4 and 8   n/a          n/a       n/a      n/a       n/a    22,200      first_synthesis.rst
-   ====  ===========  ========  ===========  ========  =======  ========  =====  ==========  ==========================
+   ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
+   Run   Stage        Lanes  WNS (ps)    TNS (ns)    Hold (ps)   Overflow  DRC    Area (um2)  Record
+   ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
+   S1    synthesis    8      n/a         n/a         n/a         n/a       n/a    26,800      first_synthesis.rst
+   S2    synthesis    4      +98 (1)     n/a         n/a         n/a       n/a    22,200      first_synthesis.rst
+   P1    placement    4      -350.2      -118.2      -12.0       (2)       n/a    20,088      placement_p1.rst
+   P1r   placement    4      -142.9      -78.4       -11.8       (2)       n/a    20,127      placement_p1.rst
+   S3    synthesis    4      n/a         n/a         n/a         n/a       n/a    22,200      placement_p2.rst
+   S4    synthesis    4      n/a         n/a         n/a         n/a       n/a    22,300      placement_p3.rst
+   P2    placement    4      -49.7       -1.39       -9.5        (2)       n/a    19,293      placement_p2.rst
+   P3    placement    4      -30.8       -0.32       -9.3        (2)       n/a    19,222      placement_p3.rst
+   ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
+
+(1) Synthesized netlist with ideal clocks, no wires and plain flops.
+(2) Global routing has not run. The placer's estimate of routing congestion
+at the end of global placement was 1.04 (P1), 1.06 (P2) and 1.06 (P3),
+where 1.0 is full.
+
+Areas are of the synthesized netlist with macros (S rows) or of the placed
+standard cells with taps (P rows). P1r is P1 again from its global
+placement, with the setup repair at placement added.

@@ -48,3 +48,26 @@ guidance. The fix that followed was in the RTL: the state-independent
 comparison moves into a stage of its own ahead of the state chain, the
 settle and lane stages are split where they are deep, and a setup repair
 runs after placement repair.
+
+P1r ran P1 again from its global placement with the setup repair added after
+the placement repair (``flow/resize.tcl``, 30% of the violating endpoints, 20
+passes). The repair took 910 s and ended with this line::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+.. table:: P1 against P1r, worst setup slack (ps)
+
+   ==========  =======  =======
+   Unit        P1       P1r
+   ==========  =======  =======
+   Engine 0    -350.2   -142.9
+   Engine 1    -168.7   -130.2
+   Lane 2      -135.2   -120.8
+   Lane 1      -114.7   -116.1
+   Settle      -104.8   -108.3
+   Lane 3      -102.3   -100.5
+   Lane 0      -87.3    -89.5
+   ==========  =======  =======
+
+The repair took the engines' worst paths most of the way but left the lanes
+and settle, whose stages are deep in logic, so the RTL changes went ahead.
