@@ -66,3 +66,17 @@ Each boundary offers 6,591 horizontal tracks on M2, M4 and M6, of which the
 check allows half. The placer has no region guidance, and the region edges
 are still the plan's first estimates. The fix left open is to set the region
 widths again from the synthesized unit areas, which narrows the two ends.
+
+The project's other checks ran on P3's databases. The scan shift simulation
+passed on the stitched global placement: chains 0 to 14 hold 1,362 or 1,363
+core flops each and chain 15 holds the 90 ``cfg_clk`` flops, and every chain
+shifted its pattern with no mismatch. The four-state check passed on the S4
+netlist, with ``coef_ready`` and ``snap_ready`` open four cycles after the
+resets end. The CI flow checks (``make ci-flow``: unconstrained endpoints,
+unmatched constraints, macro legality, supplies, the floorplan check and
+``signoff run --early``) passed on P3's global placement::
+
+    PASS  constrained  19 of 19 items passed, 229 s
+    PASS  exceptions   3 of 3 items passed, 229 s
+    PASS  sdc          23 of 23 items passed, 230 s
+    figures: timed_endpoints=84876 exceptions=20 excepted_endpoints=324 max_delays_ns=1

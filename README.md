@@ -19,7 +19,9 @@ banks on the south edge, the rate tables and the snapshot bank on the north.
 
 **The block is not signed off.** The flow stops at placement, and no whole
 `signoff` run has been made. The figures below come from commit
-`5c9b96d` and the runs named in the table (records in `runs/`).
+`5c9b96d` and the runs named in the table (records in `runs/`). Timing
+figures rest on the SRAMs' typical-only views, derated by 10%, and are
+estimates.
 
 ## Targets
 
