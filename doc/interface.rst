@@ -105,7 +105,7 @@ read side within its stall tree and holds every beat under way in its skid
 FIFO, so no beat is lost or repeated. TUs leave in the order they arrived.
 
 With ``lvl_ready`` held high, a 32x32 TU's cost beat is taken at most
-1024/LANES + 32 cycles after its last coefficient beat (160 at 8 lanes), and
+1024/LANES + 32 cycles after its last coefficient beat (288 at 4 lanes), and
 a stream of 32x32 TUs is taken at one TU per at most the same number of
 cycles.
 
