@@ -53,10 +53,12 @@ estimates.
   accepted counts, came nearest (`runs/first_synthesis.rst`).
 - The region density check fails by 0.2 points at the west end in P3 (it
   passed in P2). The region widths are still the plan's first estimates.
-- Coverage is not yet measured. The mutant check passes (29 of 30 and 20 of
-  20 caught). Its survivor in the network writes a beat-3 slot of thread
-  buffer 0 on every beat; at 4 lanes that slot is rewritten by the group's
-  own last beat before any read, and no test can tell the two apart.
+- Coverage is not yet measured. The mutant check passes (28 of 30 and 20 of
+  20 caught). Its two survivors were judged by reading the RTL, with no
+  proof run: a write enable of a beat-3 slot of thread buffer 0 stuck at 1,
+  whose extra writes the group's own last beat overwrites before any read at
+  4 lanes, and a lane valid bit stuck at 1, which only keeps a stage's clock
+  gate open.
 - The region, SLVT, floorplan and scan checks ran on P3's database. The
   four-state check ran on the synthesized netlist only: on the stitched
   netlist `scan_out` shows the last flop of each chain, which has no reset.
