@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/rdoq.toml
 JOBS    ?= 8
 
-.PHONY: all test ci model-test cases bench lanes8 signoff-ci clean
+.PHONY: all test ci model-test cases bench lanes8 signoff-ci signoff clean
 
 all: test
 
@@ -38,6 +38,10 @@ lanes8:
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+
+# Whole sign-off, both modes at every corner, on the routed database
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 
 include flow/flow.mk
 include tests/checks.mk

@@ -60,3 +60,25 @@ and the drops of the block and the top add. The requirements allow 3% per
 rail in all. The block is held to 1.5% from its M7 pins, with the macro
 powers of the requirements, and the top keeps its own path from the bumps to
 the M7 pins within the other 1.5%.
+
+The block's M7 straps run north to south, one VDD and one VSS strap in every
+10.8 um, 0.544 um wide. The top must run its M8 straps east to west across
+the block at the pitch below, measured from the die's south edge, and join
+them to every M7 strap of the same net that they cross.
+
+.. list-table:: Top-level M8 straps over the block
+   :header-rows: 1
+
+   * - Net
+     - First strap (um)
+     - Pitch (um)
+   * - VDD
+     - 5.4
+     - 21.6
+   * - VSS
+     - 16.2
+     - 21.6
+
+Sign-off feeds the block's drop analysis at these crossings, one feed point
+at each (``signoff/rdoq.sources.toml``, written by
+``scripts/feed_points.py`` from the floorplan database).

@@ -67,11 +67,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is derived from the scan netlist until RTL freeze, then fixed
-# here as the core's width and height in um
+# The outline was derived from the frozen scan netlist at 46% and is fixed
+# here as the core's width and height in um. The derived one is still
+# reported in the floorplan log.
 export RDOQ_UTILIZATION   = 46
 export RDOQ_ASPECT_RATIO  = 5
-export RDOQ_CORE_SIZE     =
+export RDOQ_CORE_SIZE     = 513.864 102.6
 export RDOQ_CORE_MARGIN   = 1.08
 export RDOQ_MACRO_HALO    = 4
 
@@ -111,5 +112,27 @@ export POST_RESIZE_TCL    = $(RDOQ_FLOW_DIR)/resize.tcl
 # Port budgets follow the built tree, so timing repair runs in the post-tree
 # hook after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL        = $(RDOQ_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL       = $(RDOQ_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN  = 10
+
+# A BUFx12 tree in the flops' Vt; the wire estimate follows the layer the
+# tree is routed on (cts_pre.tcl)
+export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global route repairs slews, loads and timing on its own parasitics and
+# repairs antennas; detailed route repairs antennas once more if needed
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# The final stage writes the database, netlist and DEF and extracts; the
+# project's sign-off times the result, so the flow's metric report is left out
+export SKIP_REPORT_METRICS = 1

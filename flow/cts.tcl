@@ -1,15 +1,39 @@
 # ============================================================================
-# cts.tcl : constraints on the built tree and timing repair
+# cts.tcl : SRAM clocks on the register tree, constraints on the built tree
+#           and timing repair
 # ============================================================================
+
+# Each SRAM clock pin joins the leaf net of the register found nearest to it
+# before the tree was built (cts_pre.tcl)
+set block [ord::get_db_block]
+foreach entry $::rdoq_macro_clocks {
+  lassign $entry macro ref
+  set iterm [$block findITerm "$macro/clk"]
+  set leaf [[$block findITerm $ref] getNet]
+  if {$iterm eq "NULL" || $leaf eq "NULL"} {
+    utl::error FLW 904 "Cannot join $macro/clk to the leaf of $ref"
+  }
+  $iterm connect $leaf
+  utl::report "Macro clock $macro/clk joined to leaf net [$leaf getName] of $ref"
+}
 
 # Port delays count from the mean arrival at the registers, which exists only
 # once the tree is built, so the SDC is read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(RDOQ_SDC)
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-repair_timing_helper
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Setup repair with scan enable and test mode at their functional values;
+# hold repair with both free, so that shift paths are repaired too
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0 -repair_tns 30 -max_passes 20
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
 source $::env(RDOQ_FLOW_DIR)/slvt_cap.tcl
 global_connect
 
@@ -17,5 +41,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -format end -corner fast

@@ -25,7 +25,7 @@ ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
         DONT_USE_CELLS='$(FLOW_DONT_USE)'
 STAGE = $(FLOW_PYTHON) $(RDOQ_FLOW_DIR)/stage.py --stamps $(FLOW_STAMPS) --config $(FLOW_CONFIG)
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-fails
+.PHONY: synth floorplan global-place place cts global-route route final gds flow feed-points ci-flow check-floorplan check-floorplan-fails
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -68,6 +68,58 @@ place: global-place
 	            $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=3_place_report && \
 	            openroad -python -exit $(RDOQ_FLOW_DIR)/placement_picture.py \
 	              $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_place.png"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: place
+	$(STAGE) cts --after place \
+	  --inputs $(RDOQ_FLOW_DIR)/cts_pre.tcl $(RDOQ_FLOW_DIR)/cts.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
+	  --sections 'Clock tree and timing repair' \
+	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
+	  -- $(ORFS) do-4_1_cts do-4_cts
+
+# ----------------------------------------------------------------------------
+# Routing: global route with repair, detailed route, fill cells
+# ----------------------------------------------------------------------------
+
+global-route: cts
+	$(STAGE) global-route --after cts \
+	  --sections 'Routing' \
+	  --outputs $(FLOW_RESULTS)/5_1_grt.odb \
+	  -- $(ORFS) do-5_1_grt
+
+route: global-route
+	$(STAGE) route --after global-route \
+	  --sections 'Routing' \
+	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ----------------------------------------------------------------------------
+
+final: route
+	$(STAGE) final --after route \
+	  --sections 'Final' \
+	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def \
+	  -- $(ORFS) do-finish
+
+gds: final
+	$(STAGE) gds --after final \
+	  --outputs $(FLOW_RESULTS)/6_final.gds \
+	  -- $(ORFS) do-gds
+
+flow: gds
+
+# ----------------------------------------------------------------------------
+# Feed points of the drop analysis, committed in signoff/
+# ----------------------------------------------------------------------------
+
+feed-points: floorplan
+	openroad -python -exit $(RDOQ_ROOT)/scripts/feed_points.py \
+	  $(FLOW_RESULTS)/2_floorplan.odb $(RDOQ_ROOT)/signoff/rdoq.sources.toml
 
 # ----------------------------------------------------------------------------
 # Checks

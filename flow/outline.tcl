@@ -55,38 +55,39 @@ set row_height   [expr {double([$site getHeight]) / $micron}]
 set site_width   [expr {double([$site getWidth]) / $micron}]
 set margin       $::env(RDOQ_CORE_MARGIN)
 
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Taps are counted in the utilization: one every 25 um of each row plus
+# two end caps, estimated on the outline without them
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area   [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $micron / $micron}]
+set target     [expr {$::env(RDOQ_UTILIZATION) / 100.0}]
+set aspect     $::env(RDOQ_ASPECT_RATIO)
+set taps       0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set core_area   [expr {($cell_area + $macro_area + $taps) / $target}]
+  set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
+  set core_width  [expr {4 * $site_width * round($core_area / $core_height / (4 * $site_width))}]
+  set rows        [expr {round($core_height / $row_height)}]
+  set taps        [expr {$rows * (ceil($core_width / 25.0) + 2) * $tap_area}]
+}
+utl::report [format "Core outline derived: %.3f x %.3f um for %.0f um2 of cells, %.0f um2 of macros, %.0f um2 of taps at %s%%" \
+  $core_width $core_height $cell_area $macro_area $taps $::env(RDOQ_UTILIZATION)]
+
+# From RTL freeze the outline is fixed, and the derived one is only reported
 if {$::env(RDOQ_CORE_SIZE) ne ""} {
   lassign $::env(RDOQ_CORE_SIZE) core_width core_height
   utl::report "Core outline fixed at $core_width x $core_height um"
-} else {
-  set cell_area  0.0
-  set macro_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
-    } else {
-      set cell_area [expr {$cell_area + $area}]
-    }
-  }
-
-  # Taps are counted in the utilization: one every 25 um of each row plus
-  # two end caps, estimated on the outline without them
-  set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
-  set tap_area   [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $micron / $micron}]
-  set target     [expr {$::env(RDOQ_UTILIZATION) / 100.0}]
-  set aspect     $::env(RDOQ_ASPECT_RATIO)
-  set taps       0.0
-  for {set pass 0} {$pass < 2} {incr pass} {
-    set core_area   [expr {($cell_area + $macro_area + $taps) / $target}]
-    set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-    set core_width  [expr {4 * $site_width * round($core_area / $core_height / (4 * $site_width))}]
-    set rows        [expr {round($core_height / $row_height)}]
-    set taps        [expr {$rows * (ceil($core_width / 25.0) + 2) * $tap_area}]
-  }
-  utl::report [format "Core outline derived: %.3f x %.3f um for %.0f um2 of cells, %.0f um2 of macros, %.0f um2 of taps at %s%%" \
-    $core_width $core_height $cell_area $macro_area $taps $::env(RDOQ_UTILIZATION)]
 }
 
 set die_width  [expr {$core_width  + 2 * $margin}]

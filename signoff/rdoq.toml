@@ -2,7 +2,7 @@
 # rdoq.toml : sign-off configuration of the rdoq block
 # ============================================================================
 
-include = "signoff/rdoq.limits.toml"
+include = ["signoff/rdoq.limits.toml", "signoff/rdoq.sources.toml"]
 design  = "design.json"
 patience = 4
 
