@@ -1513,6 +1513,24 @@ module rdoq_tb;
     if (!waited) fail("reset_cfg: the rate access was not waiting when the reset came");
   endtask
 
+  // Request raised some cfg cycles after cfg_rst_n falls. Raised three
+  // cycles after, it is held for one cycle before the reset clears it, so
+  // the core sees it for four cycles only and must drop the access.
+  task automatic cut_access_in_reset(bit fetch, int delay);
+    logic [31:0] rdata;
+    bit          done;
+    cfg_rst_n = 1'b0;
+    cfg_cycles(delay);
+    if (fetch) reg_access(1'b1, RATE_FETCH, 32'd51, rdata, done, 1'b1);
+    else reg_access(1'b0, SCALE_BASE + 12'd60, 32'b0, rdata, done, 1'b1);
+    cfg_cycles(CFG_RESET_SETTLE + 2);
+
+    // Access in the first cycle after the reset
+    cfg_rst_n = 1'b1;
+    reg_access(1'b0, fetch ? STAGE_BASE + 12'(delay) : SCALE_BASE + 12'd60, 32'b0, rdata, done, 1'b1);
+    if (!done) fail("reset_cfg: access after a cut access not acknowledged");
+  endtask
+
   task automatic run_reset_cfg();
     int          qps [$] = '{16, 33, 47, 60};
     logic [31:0] rdata;
@@ -1588,6 +1606,37 @@ module rdoq_tb;
 
     // Traffic carried on through the resets
     reg_read_check(SCALE_BASE + 12'd16);
+    wait_idle();
+
+    // Read cut in its first core cycles, at each delay from the reset
+    for (int part = 0; part < 8; part++) begin
+      if (!stage_known[part] || stage_model[32 * part +: 32] != rate_plan[51][32 * part +: 32]) begin
+        reg_write_word(STAGE_BASE + 12'(part), rate_plan[51][32 * part +: 32]);
+      end
+    end
+    for (int delay = 0; delay < 5; delay++) begin
+      cfg_cycles(4);
+      cut_access_in_reset(1'b0, delay);
+    end
+
+    // Fetch cut while a 4x4 TU drains, the TU sent at every core-cycle
+    // offset, so that the request falls before, during and after the table read
+    for (int lead = 0; lead < 48; lead++) begin
+      for (int delay = 1; delay < 3; delay++) begin
+        wait_idle();
+        @(negedge cfg_clk);
+        fork
+          begin
+            core_cycles(lead);
+            send(make_tu(0, pick(qps), rng.percent(50), rng.below(256), NATURAL));
+          end
+          begin
+            cfg_cycles(12);
+            cut_access_in_reset(1'b1, delay);
+          end
+        join
+      end
+    end
     wait_idle();
     if (cfg_reset_beats - beats_before == 0) fail("reset_cfg: no level beat was taken during a configuration reset");
     $display("reset_cfg: %0d level beats taken while cfg_rst_n was low", cfg_reset_beats - beats_before);
@@ -1708,6 +1757,18 @@ module rdoq_tb;
       send(tu);
     end
     for (int i = 0; i < 120; i++) send(make_tu(i % 3 == 2, 2, rng.percent(50), rng.below(256), LATTICE));
+    wait_idle();
+
+    // Inverse shift E of 26 and 31, so that e = E + log2(N) - 2 lies on both
+    // sides of 28, beyond which every reconstruction is 0
+    dequant_plan[3] = {5'd26, 16'hFFFF};
+    dequant_plan[4] = {5'd31, 16'hFFFF};
+    load_operands('{3, 4});
+    for (int size = 0; size < 4; size++) begin
+      send(make_tu(size, 3, size % 2, rng.below(256), UNIFORM));
+      send(make_tu(size, 3, 0, rng.below(256), NATURAL));
+      send(make_tu(size, 4, 1, rng.below(256), UNIFORM));
+    end
     wait_idle();
 
     $display("extremes: %0d clipped levels, %0d saturated costs, ties: %0d level, %0d group flag, %0d last group, %0d uncoded TU",
