@@ -37,7 +37,7 @@ lanes8:
 # ----------------------------------------------------------------------------
 
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 include flow/flow.mk
 include tests/checks.mk

@@ -40,7 +40,8 @@ estimates.
 | Static IR drop | 1.5% per rail (block share of 3%) | not run | | open |
 | Region density | within 10 points of the block | west end 31.9% against 42.1% | P3 | open by 0.2 points |
 | Port budgets, uncertainty, derates | as locked | `signoff --early` passes | P3 | met before routing |
-| Sign-off | SIGNOFF PASS | `lock`, `design`, `bench`, `mutants` pass; no whole run | CI | open |
+| Bench coverage | 90% of lines and branches | 99.7% of lines (781 of 783), 99.7% of branches (370 of 371) | `signoff --only coverage` | met |
+| Sign-off | SIGNOFF PASS | `lock`, `design`, `bench`, `coverage`, `mutants` pass; no whole run | CI | open |
 
 ## Open items
 
@@ -53,12 +54,16 @@ estimates.
   accepted counts, came nearest (`runs/first_synthesis.rst`).
 - The region density check fails by 0.2 points at the west end in P3 (it
   passed in P2). The region widths are still the plan's first estimates.
-- Coverage is not yet measured. The mutant check passes (28 of 30 and 20 of
-  20 caught). Its two survivors were judged by reading the RTL, with no
-  proof run: a write enable of a beat-3 slot of thread buffer 0 stuck at 1,
-  whose extra writes the group's own last beat overwrites before any read at
-  4 lanes, and a lane valid bit stuck at 1, which only keeps a stage's clock
-  gate open.
+- One branch of the RTL is never taken by the bench: the register port's
+  drop of a request in its decode cycle (`rdoq_regs`, state `CORE_DECODE`).
+  A request reaches the core for at least four core cycles, so the branch
+  is taken only when a core reset ends in the last of them while a
+  configuration reset cuts the request. The bench applies each reset alone.
+- The mutant check passes (28 of 30 and 20 of 20 caught). Its two survivors
+  were judged by reading the RTL, with no proof run: a write enable of a
+  beat-3 slot of thread buffer 0 stuck at 1, whose extra writes the group's
+  own last beat overwrites before any read at 4 lanes, and a lane valid bit
+  stuck at 1, which only keeps a stage's clock gate open.
 - The region, SLVT, floorplan and scan checks ran on P3's database. The
   four-state check ran on the synthesized netlist only: on the stitched
   netlist `scan_out` shows the last flop of each chain, which has no reset.
@@ -74,10 +79,12 @@ The test command, run by CI (`.ci/run`), is:
     make test
 
 It runs the model tests, `signoff run signoff/rdoq.toml --only
-lock,design,bench,mutants`, the bench at 8 lanes, and the flow through global
-placement with its checks (unconstrained endpoints, unmatched constraints,
-macro legality, supplies, the floorplan and scan targets) and `signoff run
---early` on the placed database. It takes about 100 minutes.
+lock,design,bench,coverage,mutants`, the bench at 8 lanes, and the flow
+through global placement with its checks (unconstrained endpoints, unmatched
+constraints, macro legality, supplies, the floorplan and scan targets) and
+`signoff run --early` on the placed database. It took about 100 minutes
+before the coverage check joined, which adds a Verilator build of its own
+(9 minutes alone at three jobs).
 
 | Command | What it does |
 |---|---|
