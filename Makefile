@@ -37,7 +37,7 @@ lanes8:
 # ----------------------------------------------------------------------------
 
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Whole sign-off, both modes at every corner, on the routed database
 signoff: gds
