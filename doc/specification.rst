@@ -407,6 +407,24 @@ at RTL freeze from the synthesized netlist.
    East end     0.92 to 1.0 W   scan outputs, spare area for repair
    ===========  ==============  ============================================================
 
+The RTL is frozen at commit ``5c9b96d``. From the frozen synthesized netlist
+(132,690 cells, run S4), after scan replacement, the outline is derived at
+46% starting utilization: 18,739 um2 of standard cells, 5,259 um2 of macros
+and an estimated 255 um2 of taps give the fixed outline below. An RTL change
+after the freeze needs a reason from a report, a review or a failing test.
+
+.. table:: Outline at RTL freeze
+
+   ===========  ===================  ===========
+   Item         Width x height (um)  Area (um2)
+   ===========  ===================  ===========
+   Die          516.024 x 104.760    54,058.7
+   Core         513.864 x 102.600    52,722.4
+   ===========  ===================  ===========
+
+The core margin is 1.08 um on every side, and the aspect ratio of the die is
+4.93 to 1.
+
 The rate tables stand flush with the north edge at the two ends of the
 center, ``u_rate0`` at 0.26 W in MY with its pins east and ``u_rate1`` ending
 at 0.74 W in R0 with its pins west, each facing its engine. The snapshot bank

@@ -109,11 +109,9 @@ export POST_RESIZE_TCL    = $(RDOQ_FLOW_DIR)/resize.tcl
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the built tree, so timing repair runs in the post-tree
-# hook after the SDC is read again
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL        = $(RDOQ_FLOW_DIR)/cts_pre.tcl
-export POST_CTS_TCL       = $(RDOQ_FLOW_DIR)/cts.tcl
+# The stage runs flow/cts_build.tcl in place of the stock script. Port
+# budgets follow the built tree, so timing repair runs after the SDC is read
+# again on it.
 export HOLD_SLACK_MARGIN  = 10
 
 # A BUFx12 tree in the flops' Vt; the wire estimate follows the layer the
@@ -124,8 +122,9 @@ export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
 # Routing
 # ----------------------------------------------------------------------------
 
-# Global route repairs slews, loads and timing on its own parasitics and
-# repairs antennas; detailed route repairs antennas once more if needed
+# The global route stage runs flow/grt_build.tcl in place of the stock
+# script. It repairs slews, loads and timing on its own parasitics and
+# repairs antennas; detailed route repairs antennas once more if needed.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -29,10 +29,16 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # Setup repair with scan enable and test mode at their functional values;
-# hold repair with both free, so that shift paths are repaired too
+# hold repair with both free, so that shift paths are repaired too. Buffer
+# removal is skipped, since its slew estimate on the high-fanout operand nets
+# stalled the first repair for over 15 minutes on one endpoint.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0 -repair_tns 30 -max_passes 20
+repair_timing -setup -setup_margin 0 -repair_tns 30 -max_passes 20 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+source $::env(RDOQ_FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
 source $::env(RDOQ_FLOW_DIR)/slvt_cap.tcl
 global_connect

@@ -8,6 +8,7 @@ RDOQ_RTL_DIR  ?= $(RDOQ_ROOT)/rtl
 FLOW_CONFIG   ?= $(RDOQ_FLOW_DIR)/config.mk
 FLOW_WORK     ?= $(RDOQ_ROOT)/build/flow
 FLOW_CORES    := 8
+ROUTE_CORES   := 12
 
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/rdoq/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/rdoq/base
@@ -75,10 +76,12 @@ place: global-place
 
 cts: place
 	$(STAGE) cts --after place \
-	  --inputs $(RDOQ_FLOW_DIR)/cts_pre.tcl $(RDOQ_FLOW_DIR)/cts.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
+	  --inputs $(RDOQ_FLOW_DIR)/cts_build.tcl $(RDOQ_FLOW_DIR)/cts_pre.tcl $(RDOQ_FLOW_DIR)/cts.tcl \
+	           $(RDOQ_FLOW_DIR)/scan_reorder.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
 	  --sections 'Clock tree and timing repair' \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
-	  -- $(ORFS) do-4_1_cts do-4_cts
+	  -- sh -c "$(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/cts_build.tcl RUN_LOG_NAME_STEM=4_1_cts && \
+	            $(ORFS) do-4_cts"
 
 # ----------------------------------------------------------------------------
 # Routing: global route with repair, detailed route, fill cells
@@ -86,15 +89,16 @@ cts: place
 
 global-route: cts
 	$(STAGE) global-route --after cts \
+	  --inputs $(RDOQ_FLOW_DIR)/grt_build.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
 	  --sections 'Routing' \
-	  --outputs $(FLOW_RESULTS)/5_1_grt.odb \
-	  -- $(ORFS) do-5_1_grt
+	  --outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+	  -- $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/grt_build.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 route: global-route
 	$(STAGE) route --after global-route \
 	  --sections 'Routing' \
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS
