@@ -45,6 +45,7 @@ signoff: gds
 
 include flow/flow.mk
 include tests/checks.mk
+include flow/reports.mk
 
 # ----------------------------------------------------------------------------
 # Test command of the README

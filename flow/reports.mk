@@ -1,0 +1,161 @@
+# ============================================================================
+# reports.mk : network, port clock and area reports, hand-off views
+# ============================================================================
+
+REPORTS_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+REPORT_WORK    ?= $(REPORTS_ROOT)/build/reports
+HANDOFF_DIR    ?= $(REPORTS_ROOT)/build/handoff
+REPORT_THREADS ?= 3
+PYTHON         ?= python3
+
+# Databases are read, never built, by these targets
+REPORT_RESULTS ?= $(FLOW_RESULTS)
+ODB      ?= $(REPORT_RESULTS)/6_final.odb
+SPEF     ?= $(REPORT_RESULTS)/6_final.spef
+SDC      ?= $(REPORTS_ROOT)/constraints/rdoq_func.sdc
+NETLIST  ?= $(REPORT_RESULTS)/6_final.v
+GDS      ?= $(REPORT_RESULTS)/6_final.gds
+ESTIMATE ?= placement
+LENGTH   ?= routed
+
+# Databases without routing and without a tree, for the negative targets
+PLACED_ODB    ?= $(REPORT_RESULTS)/3_place.odb
+FLOORPLAN_ODB ?= $(REPORT_RESULTS)/2_floorplan.odb
+
+NETWORK_LANES := $(shell sed -n 's/^`define RDOQ_LANES \([0-9]*\)/\1/p' $(REPORTS_ROOT)/rtl/rdoq_pkg.sv)
+
+.PHONY: network-report network-report-fails port-clock-report port-clock-report-fails \
+        utilization-report utilization-report-fails handoff
+
+# ----------------------------------------------------------------------------
+# Liberty by corner
+# ----------------------------------------------------------------------------
+
+ASAP7_DIR      = $(FLOW_HOME)/platforms/asap7
+ASAP7_NLDM     = $(ASAP7_DIR)/lib/NLDM
+corner_liberty = $(foreach vt,LVT RVT SLVT, \
+                   $(ASAP7_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(ASAP7_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+                 $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(ASAP7_NLDM)/$(macro).lib)
+
+# The SRAMs have typical views only, which both corners take
+slow_LIBERTY = $(strip $(call corner_liberty,SS))
+fast_LIBERTY = $(strip $(call corner_liberty,FF))
+
+# ----------------------------------------------------------------------------
+# One OpenROAD session per corner
+# ----------------------------------------------------------------------------
+
+# $(call session,corner,script,output[,settings]); the log sits beside the
+# output, and its FAIL and error lines are shown when the session fails
+session = echo "openroad $(2) at $(1): $(notdir $(3))" && env -u RDOQ_FLOW PLATFORM_DIR=$(ASAP7_DIR) REPORT_THREADS=$(REPORT_THREADS) \
+            REPORT_DB='$(ODB)' REPORT_SPEF='$(SPEF)' REPORT_SDC='$(SDC)' REPORT_ESTIMATE=$(ESTIMATE) \
+            REPORT_LENGTH=$(LENGTH) NETWORK_LANES=$(NETWORK_LANES) NETWORK_STAGES='$(NETWORK_STAGES)' \
+            REPORT_CORNER=$(1) REPORT_LIBERTY='$($(1)_LIBERTY)' REPORT_OUT=$(3) $(4) \
+            openroad -no_init -exit $(REPORTS_ROOT)/scripts/$(2).tcl > $(3).log 2>&1 \
+          || { grep -h '^FAIL\|ERROR' $(3).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Network stages
+# ----------------------------------------------------------------------------
+
+network-report:
+	mkdir -p $(REPORT_WORK)
+	rm -f $(REPORT_WORK)/network_slow.tsv $(REPORT_WORK)/network_fast.tsv $(REPORT_WORK)/network_report.rst
+	@$(call session,slow,network_report,$(REPORT_WORK)/network_slow.tsv)
+	@$(call session,fast,network_report,$(REPORT_WORK)/network_fast.tsv)
+	$(PYTHON) $(REPORTS_ROOT)/scripts/network_table.py $(REPORT_WORK)/network_slow.tsv \
+	  $(REPORT_WORK)/network_fast.tsv > $(REPORT_WORK)/network_report.rst
+	cat $(REPORT_WORK)/network_report.rst
+
+# The report must fail on a placed database, which has no routed wires, and
+# on a stage that matches no register
+NETWORK_FAILS = $(REPORT_WORK)/network_fails
+NETWORK_NOWHERE = "lane 9 result" "^g_lane\\\[9\\\]\\.u_lane/result\\\["
+
+network-report-fails:
+	rm -rf $(NETWORK_FAILS)
+	mkdir -p $(NETWORK_FAILS)
+	! $(MAKE) --no-print-directory network-report ODB=$(PLACED_ODB) SPEF= LENGTH=routed \
+	  REPORT_WORK=$(NETWORK_FAILS)/unrouted > $(NETWORK_FAILS)/unrouted.log 2>&1
+	grep -q '^FAIL net .* has no routed wire' $(NETWORK_FAILS)/unrouted.log
+	! $(MAKE) --no-print-directory network-report ODB=$(PLACED_ODB) SPEF= LENGTH=placement \
+	  NETWORK_STAGES='$(NETWORK_NOWHERE)' REPORT_WORK=$(NETWORK_FAILS)/nowhere > $(NETWORK_FAILS)/nowhere.log 2>&1
+	grep -q "^FAIL network stage 'lane 9 result': no register matches" $(NETWORK_FAILS)/nowhere.log
+	@echo "network-report-fails: the unrouted database and the empty stage were both refused"
+
+# ----------------------------------------------------------------------------
+# Clock arrival at port registers
+# ----------------------------------------------------------------------------
+
+port-clock-report:
+	mkdir -p $(REPORT_WORK)
+	rm -f $(REPORT_WORK)/port_clock_slow.rst $(REPORT_WORK)/port_clock_fast.rst $(REPORT_WORK)/port_clock_report.rst
+	@$(call session,slow,port_clock_report,$(REPORT_WORK)/port_clock_slow.rst)
+	@$(call session,fast,port_clock_report,$(REPORT_WORK)/port_clock_fast.rst)
+	cat $(REPORT_WORK)/port_clock_slow.rst $(REPORT_WORK)/port_clock_fast.rst > $(REPORT_WORK)/port_clock_report.rst
+	cat $(REPORT_WORK)/port_clock_report.rst
+
+# The placed database has no tree, so its clocks stay ideal
+PORT_CLOCK_FAILS = $(REPORT_WORK)/port_clock_fails
+
+port-clock-report-fails:
+	rm -rf $(PORT_CLOCK_FAILS)
+	mkdir -p $(PORT_CLOCK_FAILS)
+	! $(MAKE) --no-print-directory port-clock-report ODB=$(PLACED_ODB) SPEF= \
+	  REPORT_WORK=$(PORT_CLOCK_FAILS) > $(PORT_CLOCK_FAILS)/placed.log 2>&1
+	grep -q '^FAIL clock .* is ideal at slow: no built clock tree' $(PORT_CLOCK_FAILS)/placed.log
+	@echo "port-clock-report-fails: the placed database without a tree was refused"
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+utilization-report:
+	mkdir -p $(REPORT_WORK)
+	openroad -python -exit $(REPORTS_ROOT)/scripts/utilization.py $(ODB) > $(REPORT_WORK)/utilization.log 2>&1 \
+	  || { grep '^FAIL' $(REPORT_WORK)/utilization.log; exit 1; }
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(REPORT_WORK)/utilization.log \
+	  > $(REPORT_WORK)/utilization.txt
+	cat $(REPORT_WORK)/utilization.txt
+
+# Cells of the floorplan database are not yet placed
+utilization-report-fails:
+	mkdir -p $(REPORT_WORK)
+	! $(MAKE) --no-print-directory utilization-report ODB=$(FLOORPLAN_ODB) \
+	  REPORT_WORK=$(REPORT_WORK)/utilization_fails > $(REPORT_WORK)/utilization_fails.log 2>&1
+	grep -q '^FAIL utilization: [0-9]* instances of .* are not placed' $(REPORT_WORK)/utilization_fails.log
+	@echo "utilization-report-fails: the unplaced floorplan database was refused"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The timing models are written from a copy of the SDC without
+# set_driving_cell, so that an input's model holds the block's own delay and
+# the top's driver is timed at the top.
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+
+handoff:
+	for file in $(ODB) $(SPEF) $(NETLIST) $(GDS) $(SDC); do \
+	  [ -f $$file ] || { echo "FAIL handoff: $$file not found"; exit 1; }; done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_WORK)
+	sed '/^set_driving_cell/d' $(SDC) > $(HANDOFF_WORK)/rdoq_func_model.sdc
+	! cmp -s $(SDC) $(HANDOFF_WORK)/rdoq_func_model.sdc
+	@$(call session,slow,handoff,$(HANDOFF_DIR)/rdoq_slow.lib,HANDOFF_STEP=model REPORT_SDC=$(HANDOFF_WORK)/rdoq_func_model.sdc)
+	@$(call session,fast,handoff,$(HANDOFF_DIR)/rdoq_fast.lib,HANDOFF_STEP=model REPORT_SDC=$(HANDOFF_WORK)/rdoq_func_model.sdc)
+	@$(call session,slow,handoff,$(HANDOFF_DIR)/rdoq_func.sdc,HANDOFF_STEP=abstract HANDOFF_LEF=$(HANDOFF_DIR)/rdoq.lef)
+	@$(call session,slow,handoff,$(HANDOFF_DIR)/rdoq_shift.sdc,HANDOFF_STEP=constraints REPORT_SDC=$(REPORTS_ROOT)/constraints/rdoq_shift.sdc)
+	mv $(HANDOFF_DIR)/*.log $(HANDOFF_WORK)/
+	cp $(NETLIST) $(HANDOFF_DIR)/rdoq.v
+	cp $(GDS) $(HANDOFF_DIR)/rdoq.gds
+	cp $(SPEF) $(HANDOFF_DIR)/rdoq_slow.spef
+	ln -f $(HANDOFF_DIR)/rdoq_slow.spef $(HANDOFF_DIR)/rdoq_fast.spef
+	grep -q '^ *cell *( *rdoq *)' $(HANDOFF_DIR)/rdoq_slow.lib
+	grep -q '^ *cell *( *rdoq *)' $(HANDOFF_DIR)/rdoq_fast.lib
+	grep -q '^MACRO rdoq' $(HANDOFF_DIR)/rdoq.lef
+	ls -l $(HANDOFF_DIR)

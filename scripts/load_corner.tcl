@@ -1,0 +1,81 @@
+# ============================================================================
+# load_corner.tcl : one timing corner of an rdoq database
+# ============================================================================
+
+# Each session loads the Liberty of one corner only. With two corners loaded
+# the fast corner is timed with slow clock-to-output delays.
+
+set_thread_count $::env(REPORT_THREADS)
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+foreach name {REPORT_DB REPORT_SDC} {
+  if {![file isfile $::env($name)]} {
+    fail "$name: $::env($name) not found"
+  }
+}
+set report_spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
+if {$report_spef ne "" && ![file isfile $report_spef]} {
+  fail "REPORT_SPEF: $report_spef not found"
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach liberty $::env(REPORT_LIBERTY) {
+  read_liberty $liberty
+}
+read_db $::env(REPORT_DB)
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "$::env(REPORT_DB) holds no design"
+}
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Before the tree the net of a clock port reaches every ungated register and
+# clock gate of its clock. After it, the port drives the root buffer only.
+set ::clock_tree_built 1
+foreach clock_port {clk cfg_clk} {
+  set bterm [$block findBTerm $clock_port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "clock port $clock_port not found"
+  }
+  set sinks [llength [[$bterm getNet] getITerms]]
+  puts "clock port $clock_port drives $sinks pins"
+  if {$sinks > 4} {
+    set ::clock_tree_built 0
+  }
+}
+puts "clock tree built: $::clock_tree_built"
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+# Ports' set_load comes from the SDC, so the SDC is read before the
+# parasitics
+read_sdc $::env(REPORT_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$report_spef ne ""} {
+  read_spef $report_spef
+  set parasitics "extracted, [file tail $report_spef]"
+} else {
+  set estimate [expr {[info exists ::env(REPORT_ESTIMATE)] ? $::env(REPORT_ESTIMATE) : "placement"}]
+  estimate_parasitics -$estimate
+  set parasitics "estimated, estimate_parasitics -$estimate"
+}
+puts "parasitics: $parasitics"
