@@ -155,7 +155,7 @@ handoff:
 	cp $(GDS) $(HANDOFF_DIR)/rdoq.gds
 	cp $(SPEF) $(HANDOFF_DIR)/rdoq_slow.spef
 	ln -f $(HANDOFF_DIR)/rdoq_slow.spef $(HANDOFF_DIR)/rdoq_fast.spef
-	grep -q '^ *cell *( *rdoq *)' $(HANDOFF_DIR)/rdoq_slow.lib
-	grep -q '^ *cell *( *rdoq *)' $(HANDOFF_DIR)/rdoq_fast.lib
+	grep -q 'cell ("rdoq")' $(HANDOFF_DIR)/rdoq_slow.lib
+	grep -q 'cell ("rdoq")' $(HANDOFF_DIR)/rdoq_fast.lib
 	grep -q '^MACRO rdoq' $(HANDOFF_DIR)/rdoq.lef
 	ls -l $(HANDOFF_DIR)

@@ -75,6 +75,8 @@ if {$report_spef ne ""} {
   set parasitics "extracted, [file tail $report_spef]"
 } else {
   set estimate [expr {[info exists ::env(REPORT_ESTIMATE)] ? $::env(REPORT_ESTIMATE) : "placement"}]
+  # Clock wires on M5, as the flow estimates them
+  set_wire_rc -clock -layer M5
   estimate_parasitics -$estimate
   set parasitics "estimated, estimate_parasitics -$estimate"
 }
