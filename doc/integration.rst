@@ -82,3 +82,104 @@ them to every M7 strap of the same net that they cross.
 Sign-off feeds the block's drop analysis at these crossings, one feed point
 at each (``signoff/rdoq.sources.toml``, written by
 ``scripts/feed_points.py`` from the floorplan database).
+
+6. Hand-off views
+=================
+
+The views for the top are written by ``make handoff`` from the final
+database of the flow (``6_final.odb`` with its extraction, netlist and GDS)
+into ``build/handoff``. The files are listed below.
+
+.. table:: Hand-off views
+
+   ======================================  ============================================================
+   File                                    Content
+   ======================================  ============================================================
+   ``rdoq.gds``                            Layout as streamed by the flow
+   ``rdoq.lef``                            Abstract (``write_abstract_lef -bloat_occupied_layers``)
+   ``rdoq.v``                              Final netlist, without physical-only cells
+   ``rdoq_slow.lib``, ``rdoq_fast.lib``    Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 25 C)
+   ``rdoq_slow.spef``, ``rdoq_fast.spef``  Parasitics of the final extraction
+   ``rdoq_func.sdc``, ``rdoq_shift.sdc``   Constraints of the two modes, written from the layout
+   ======================================  ============================================================
+
+Each timing model is written in an OpenROAD session that loads the Liberty of
+its own corner only, because with both corners loaded the fast model takes
+the slow clock-to-output delays. The models are written from a copy of the
+functional constraints without ``set_driving_cell``, made at run time, so
+that the top times its own drivers against them. Clocks are propagated
+through the built tree, so the models' clock-to-output and setup arcs include
+the block's insertion delay. ``scan_en`` and ``test_mode`` are held at 0 in
+the functional mode, so the models have no arcs on them.
+
+The kit's extraction rules hold a single corner, so the two SPEF files carry
+the same extraction. The constraints are read on the final database and
+written out again with ``write_sdc``. Each port delay then names the
+register that stands nearest the layout's mean clock arrival as its
+reference pin, and the top needs no helper script to read them.
+
+The SRAMs have typical views only, which both models use with a derate of
+10%. Every figure of a model that passes through an SRAM is therefore an
+estimate.
+
+7. Network register stages
+==========================
+
+The network carries lane results in two register stages: the result register
+of each lane (``g_lane[i].u_lane/result``) and the four thread buffers at the
+center (``u_network/g_buffer[b]``, slots and group fields).
+``make network-report`` gives, for each stage, the longest net into and out of
+its registers and the worst setup and hold slack through them at SS and FF.
+Each corner is timed in its own session with the functional constraints. The
+database, SPEF and SDC are the make variables ``ODB``, ``SPEF`` and ``SDC``,
+by default the final database, its extraction and the functional SDC. Net
+lengths are routed lengths, and the report fails on a database without
+routing, on a stage that matches no register, and on a slack that cannot be
+read. With ``SPEF`` empty the parasitics are estimated, and
+``LENGTH=placement`` takes half-perimeter lengths on a database that is not
+yet routed.
+
+The table below comes from the placed database (``3_place.odb``) of the
+flow at commit ``1596ea2``, with placement parasitics, ideal clocks and
+half-perimeter lengths, since that run had not yet routed or built its tree.
+Slack is in ps and lengths in um. Routed lengths and extracted slack replace
+these figures once the final database exists.
+
+.. table:: Network stages at placement (estimates)
+
+   ===============  =========  =======  ========  ========  =======  ========  =======
+   Stage            Registers  In (um)  Out (um)  Setup SS  Hold SS  Setup FF  Hold FF
+   ===============  =========  =======  ========  ========  =======  ========  =======
+   lane 0 result    84         11.5     122.9     12.8      41.0     446.5     15.5
+   lane 1 result    84         25.2     101.8     -1.8      40.9     442.4     15.4
+   lane 2 result    84         22.4     123.7     20.8      40.7     444.1     15.3
+   lane 3 result    84         93.3     128.0     14.5      41.6     433.0     15.8
+   thread buffer 0  1354       142.8    9.1       226.6     39.6     599.2     14.6
+   thread buffer 1  1354       142.8    9.0       191.5     39.8     563.5     14.7
+   thread buffer 2  1354       142.8    9.8       227.3     39.8     595.4     14.7
+   thread buffer 3  1354       142.8    6.8       194.9     39.9     566.9     14.7
+   ===============  =========  =======  ========  ========  =======  ========  =======
+
+The lane result registers drive the long wires, up to 128 um from a lane to
+the center. The longest net into the thread buffers (142.8 um) is one lane
+result bit that every buffer takes. Timing through the SRAMs is not part of
+these stages, but their slack is an estimate all the same, because it rests
+on placement parasitics and ideal clocks.
+
+8. Clock arrival at port registers
+==================================
+
+``make port-clock-report`` lists, for each port group and direction, the
+registers that the ports' paths reach, with their clock insertion delay and
+its offset from the mean arrival of that clock at all of its flops. The mean
+is the one that the port budgets count from (section 2). Each corner is
+timed in its own session. The report gives figures only, and fails when no
+clock tree is built or a file is missing. The window that these offsets must
+keep is judged by sign-off.
+
+No figures are recorded here yet. The report needs a database whose
+clock-tree stage has completed, and the flow at commit ``1596ea2`` had not
+produced one.
+
+``make utilization-report`` gives the area of standard cells, taps, fill and
+macros over the core, and refuses a database whose cells are not placed.

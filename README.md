@@ -86,6 +86,8 @@ macro legality, supplies, the floorplan and scan targets) and `signoff run
 | `make synth`, `make floorplan`, `make place` | Flow stages, each saved in `build/flow` |
 | `make check-floorplan`, `make regions` | Floorplan targets, region density and boundary wires |
 | `make fourstate`, `make scan-shift`, `make slvt-share` | Four-state outputs after reset, shift through all 16 chains, SLVT share |
+| `make network-report`, `make port-clock-report`, `make utilization-report` | Wires and slack of the network stages, clock arrival at the port registers, area over the core; each has a `-fails` target |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlist and SDC in `build/handoff` (SRAM figures in the Liberty are estimates) |
 
 `build/` is a link to a scratch folder, made by hand and not committed.
 
