@@ -140,8 +140,8 @@ utilization-report-fails:
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 
 handoff:
-	for file in $(ODB) $(SPEF) $(NETLIST) $(GDS) $(SDC); do \
-	  [ -f $$file ] || { echo "FAIL handoff: $$file not found"; exit 1; }; done
+	for file in '$(ODB)' '$(SPEF)' '$(NETLIST)' '$(GDS)' '$(SDC)'; do \
+	  [ -f "$$file" ] || { echo "FAIL handoff: '$$file' not found"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK)
 	sed '/^set_driving_cell/d' $(SDC) > $(HANDOFF_WORK)/rdoq_func_model.sdc
