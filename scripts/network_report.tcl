@@ -15,6 +15,9 @@ set lengths $::env(REPORT_LENGTH)
 if {[info exists ::env(NETWORK_STAGES)] && $::env(NETWORK_STAGES) ne ""} {
   set stages $::env(NETWORK_STAGES)
 } else {
+  if {![string is integer -strict $::env(NETWORK_LANES)] || $::env(NETWORK_LANES) < 1} {
+    fail "no lane count given"
+  }
   set stages {}
   for {set lane 0} {$lane < $::env(NETWORK_LANES)} {incr lane} {
     lappend stages "lane $lane result" "^g_lane\\\[$lane\\\]\\.u_lane/result\\\["
@@ -52,7 +55,30 @@ foreach {label pattern} $stages {
 # Wire length
 # ----------------------------------------------------------------------------
 
-# Routed length of the net's wire, or its half perimeter over the placed pins
+# Routed length, point to point along each path of the net's wire. The
+# wire's own getLength gives no number in Tcl, so the wire is decoded.
+proc routed_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) \
+                                  + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return $length
+}
+
+# Routed length of the net, or its half perimeter over the placed pins
 proc net_length {net} {
   global lengths micron
   if {$lengths eq "routed"} {
@@ -60,7 +86,7 @@ proc net_length {net} {
     if {$wire eq "NULL"} {
       fail "net [$net getName] has no routed wire"
     }
-    return [expr {double([$wire getLength]) / $micron}]
+    return [expr {double([routed_length $wire]) / $micron}]
   }
   set xs {}
   set ys {}
