@@ -161,10 +161,9 @@ these figures once the final database exists.
    ===============  =========  =======  ========  ========  =======  ========  =======
 
 The lane result registers drive the long wires, up to 128 um from a lane to
-the center. The longest net into the thread buffers (142.8 um) is one lane
-result bit that every buffer takes. Timing through the SRAMs is not part of
-these stages, but their slack is an estimate all the same, because it rests
-on placement parasitics and ideal clocks.
+the center. The longest net into the thread buffers (142.8 um) is a buffered
+copy of one lane result bit (``lane_result[179]``), which four slots of every
+buffer take.
 
 8. Clock arrival at port registers
 ==================================
