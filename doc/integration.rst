@@ -139,31 +139,33 @@ read. With ``SPEF`` empty the parasitics are estimated, and
 ``LENGTH=placement`` takes half-perimeter lengths on a database that is not
 yet routed.
 
-The table below comes from the placed database (``3_place.odb``) of the
-flow at commit ``1596ea2``, with placement parasitics, ideal clocks and
-half-perimeter lengths, since that run had not yet routed or built its tree.
-Slack is in ps and lengths in um. Routed lengths and extracted slack replace
-these figures once the final database exists.
+The table below comes from the clock-tree database (``4_cts.odb``) of the
+flow at commit ``bce5e18``, with placement parasitics (clock wires on M5),
+propagated clocks and half-perimeter lengths, since that run had not yet
+routed. Slack is in ps and lengths in um. Routed lengths and extracted slack
+replace these figures once the final database exists.
 
-.. table:: Network stages at placement (estimates)
+.. table:: Network stages after the clock tree (estimates)
 
    ===============  =========  =======  ========  ========  =======  ========  =======
    Stage            Registers  In (um)  Out (um)  Setup SS  Hold SS  Setup FF  Hold FF
    ===============  =========  =======  ========  ========  =======  ========  =======
-   lane 0 result    84         11.5     122.9     12.8      41.0     446.5     15.5
-   lane 1 result    84         25.2     101.8     -1.8      40.9     442.4     15.4
-   lane 2 result    84         22.4     123.7     20.8      40.7     444.1     15.3
-   lane 3 result    84         93.3     128.0     14.5      41.6     433.0     15.8
-   thread buffer 0  1354       142.8    9.1       226.6     39.6     599.2     14.6
-   thread buffer 1  1354       142.8    9.0       191.5     39.8     563.5     14.7
-   thread buffer 2  1354       142.8    9.8       227.3     39.8     595.4     14.7
-   thread buffer 3  1354       142.8    6.8       194.9     39.9     566.9     14.7
+   lane 0 result    84         11.5     63.5      42.9      32.1     454.0     12.0
+   lane 1 result    84         25.2     75.4      -18.3     27.2     427.7     10.1
+   lane 2 result    84         22.4     84.8      -40.7     36.9     399.7     10.2
+   lane 3 result    84         93.3     99.8      -27.6     35.4     402.7     10.3
+   thread buffer 0  1354       142.8    48.1      199.6     21.7     565.9     10.0
+   thread buffer 1  1354       142.8    42.8      149.0     25.8     541.5     10.1
+   thread buffer 2  1354       142.8    46.9      184.2     30.5     565.5     10.1
+   thread buffer 3  1354       142.8    98.4      120.4     22.2     535.1     10.0
    ===============  =========  =======  ========  ========  =======  ========  =======
 
-The lane result registers drive the long wires, up to 128 um from a lane to
-the center. The longest net into the thread buffers (142.8 um) is a buffered
-copy of one lane result bit (``lane_result[179]``), which four slots of every
-buffer take.
+The lane result registers drive the long wires from a lane to the center. The
+longest net into the thread buffers (142.8 um) is a buffered copy of one lane
+result bit (``lane_result[179]``), which four slots of every buffer take.
+Setup at SS misses by up to 40.7 ps at the lane result registers of lanes 1
+to 3, on their input side (the squarers). The transport from the lane result
+registers to the thread buffers keeps at least 447 ps of setup slack at SS.
 
 8. Clock arrival at port registers
 ==================================
@@ -176,9 +178,48 @@ timed in its own session. The report gives figures only, and fails when no
 clock tree is built or a file is missing. The window that these offsets must
 keep is judged by sign-off.
 
-No figures are recorded here yet. The report needs a database whose
-clock-tree stage has completed, and the flow at commit ``1596ea2`` had not
-produced one.
+The tables below come from the same clock-tree database, with placement
+parasitics. Times are in ps. Every port path reaches flops only, and no SRAM.
+
+.. table:: Port registers at SS
+
+   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
+   Ports        Clock    Kind  Registers  Insertion min  Insertion max  Clock mean  Min - mean  Max - mean  Skew
+   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
+   coef input   clk      flop  183        610.2          633.4          611.9       -1.7        +21.5       21.5
+   coef output  clk      flop  1          625.5          625.5          611.9       +13.6       +13.6       13.6
+   tu input     clk      flop  32         610.4          633.4          611.9       -1.4        +21.5       21.5
+   snap input   clk      flop  74         595.6          625.3          611.9       -16.3       +13.4       16.3
+   snap output  clk      flop  1          625.3          625.3          611.9       +13.4       +13.4       13.4
+   lvl input    clk      flop  151        598.0          605.3          611.9       -13.8       -6.5        13.8
+   lvl output   clk      flop  143        598.0          605.3          611.9       -13.8       -6.5        13.8
+   reg input    cfg_clk  flop  52         71.4           73.0           72.2        -0.8        +0.8        0.8
+   reg output   cfg_clk  flop  33         71.7           72.7           72.2        -0.5        +0.6        0.6
+   scan input   clk      flop  15         594.6          630.5          611.9       -17.3       +18.6       18.6
+   scan input   cfg_clk  flop  1          72.7           72.7           72.2        +0.6        +0.6        0.6
+   scan output  clk      flop  15         585.2          645.0          611.9       -26.7       +33.1       33.1
+   scan output  cfg_clk  flop  1          71.8           71.8           72.2        -0.3        -0.3        0.3
+   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
+
+.. table:: Port registers at FF
+
+   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
+   Ports        Clock    Kind  Registers  Insertion min  Insertion max  Clock mean  Min - mean  Max - mean  Skew
+   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
+   coef input   clk      flop  183        351.7          373.2          355.2       -3.5        +17.9       17.9
+   coef output  clk      flop  1          369.2          369.2          355.2       +14.0       +14.0       14.0
+   tu input     clk      flop  32         352.9          373.2          355.2       -2.3        +17.9       17.9
+   snap input   clk      flop  74         343.1          361.6          355.2       -12.1       +6.4        12.1
+   snap output  clk      flop  1          361.6          361.6          355.2       +6.4        +6.4        6.4
+   lvl input    clk      flop  151        341.3          349.3          355.2       -13.9       -5.9        13.9
+   lvl output   clk      flop  143        341.3          349.3          355.2       -13.9       -5.9        13.9
+   reg input    cfg_clk  flop  52         40.3           41.6           41.0        -0.6        +0.6        0.6
+   reg output   cfg_clk  flop  33         40.6           41.3           41.0        -0.3        +0.4        0.4
+   scan input   clk      flop  15         346.4          368.8          355.2       -8.8        +13.5       13.5
+   scan input   cfg_clk  flop  1          41.3           41.3           41.0        +0.4        +0.4        0.4
+   scan output  clk      flop  15         341.3          385.1          355.2       -13.9       +29.9       29.9
+   scan output  cfg_clk  flop  1          40.7           40.7           41.0        -0.3        -0.3        0.3
+   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
 
 ``make utilization-report`` gives the area of standard cells, taps, fill and
 macros over the core, and refuses a database whose cells are not placed.
