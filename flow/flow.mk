@@ -26,7 +26,7 @@ ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
         DONT_USE_CELLS='$(FLOW_DONT_USE)'
 STAGE = $(FLOW_PYTHON) $(RDOQ_FLOW_DIR)/stage.py --stamps $(FLOW_STAMPS) --config $(FLOW_CONFIG)
 
-.PHONY: synth floorplan global-place place cts global-route route final gds flow feed-points ci-flow check-floorplan check-floorplan-fails
+.PHONY: synth floorplan global-place place cts global-route route final gds flow layout-picture feed-points ci-flow check-floorplan check-floorplan-fails
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -116,6 +116,11 @@ gds: final
 	  -- $(ORFS) do-gds
 
 flow: gds
+
+# The layout picture of the README, committed in doc/figures
+layout-picture: gds
+	klayout -zz -r $(RDOQ_FLOW_DIR)/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(RDOQ_ROOT)/doc/figures/layout.png
 
 # ----------------------------------------------------------------------------
 # Feed points of the drop analysis, committed in signoff/
