@@ -431,7 +431,9 @@ at 0.74 W in R0 with its pins west, each facing its engine. The snapshot bank
 stands on the pinless east side of ``u_rate1``, at least 15 um from any rate
 table pin edge. Macro pins lie on the macro's left edge in M4, so only R0 and
 MY are used. Macros are flush with the core edge, since rows under 14 um get
-no taps, and halos are at least 4 um.
+no taps, and halos are at least 4 um. Each macro is then moved by less than
+one M4 track pitch (48 nm) so that the centre lines of its M4 pins lie on
+the M4 tracks, since the router cannot reach pins off the track grid.
 
 Signals route on M2 to M7. M8 and M9 are left to the top. The grid has M1 and
 M2 rails, M5 and M6 straps and M7 straps that are the block's supply pins.

@@ -88,6 +88,37 @@ set snapshot_left [strip_x 0.74]
 place_at $snapshot $snapshot_left [expr {$core_top - [macro_height $snapshot]}] MY
 
 # ----------------------------------------------------------------------------
+# Macro pins on the M4 tracks
+# ----------------------------------------------------------------------------
+
+# The macro pins are M4 bars, and their centre lines must lie on M4 tracks.
+# The banks at the core's south edge were off the grid, and the router could
+# not reach pins of two of them (DRT-0255), so each macro is moved by less
+# than one track pitch, up or, at the north edge, down.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch  [expr {[lindex $m4_tracks 1] - $m4_origin}]
+foreach macro [list $bank_a0 $bank_b0 $bank_a1 $bank_b1 $rate0 $rate1 $snapshot] {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set box [$iterm getBBox]
+      break
+    }
+  }
+  set shift [expr {($m4_origin - ([$box yMin] + [$box yMax]) / 2) % $m4_pitch}]
+  lassign [$macro getLocation] x y
+  if {$y + [[$macro getMaster] getHeight] + $shift > [$core yMax]} {
+    set shift [expr {$shift - $m4_pitch}]
+  }
+  if {$shift != 0} {
+    $macro setPlacementStatus PLACED
+    $macro setLocation $x [expr {$y + $shift}]
+    $macro setPlacementStatus FIRM
+    utl::report [format "Macro %s moved %d nm onto the M4 tracks" [$macro getName] $shift]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Halos
 # ----------------------------------------------------------------------------
 

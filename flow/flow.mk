@@ -8,7 +8,7 @@ RDOQ_RTL_DIR  ?= $(RDOQ_ROOT)/rtl
 FLOW_CONFIG   ?= $(RDOQ_FLOW_DIR)/config.mk
 FLOW_WORK     ?= $(RDOQ_ROOT)/build/flow
 FLOW_CORES    := 8
-ROUTE_CORES   := 12
+ROUTE_CORES   := 8
 
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/rdoq/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/rdoq/base

@@ -5,9 +5,11 @@ Run table
 Each row is one run of the flow, or of a stage, that decided something. Its
 record is the file in the last column. Timing is at SS in the functional
 view with ideal clocks, 5% derates, 10% on the SRAMs and placement
-parasitics, and hold is at FF. Every figure that depends on an SRAM path
-rests on the typical-only macro views, so it is an estimate. No run has
-reached the clock tree, so overflow and DRC counts are not yet measured.
+parasitics, and hold is at FF. From C5 on, clocks are propagated through
+the built tree, and R1 uses global-route parasitics. Every figure that
+depends on an SRAM path rests on the typical-only macro views, so it is an
+estimate. No run has finished detailed routing, so DRC counts are not yet
+measured.
 
 .. table:: Runs
 
@@ -22,12 +24,19 @@ reached the clock tree, so overflow and DRC counts are not yet measured.
    S4    synthesis    4      n/a         n/a         n/a         n/a       n/a    22,300      placement_p3.rst
    P2    placement    4      -49.7       -1.39       -9.5        (2)       n/a    19,293      placement_p2.rst
    P3    placement    4      -30.8       -0.32       -9.3        (2)       n/a    19,222      placement_p3.rst
+   C1    tree         4      n/a         n/a         n/a         n/a       n/a    n/a         clock_tree_c1.rst
+   C4    tree         4      -116.4      -4.19       (3)         n/a       n/a    n/a         clock_tree_c1.rst
+   C5    tree         4      -116.4      -4.19       +8.7        n/a       n/a    n/a         clock_tree_c1.rst
+   R1    route        4      -125.2      -14.6       +8.4        0         (4)    n/a         route_r1.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
 (2) Global routing has not run. The placer's estimate of routing congestion
 at the end of global placement was 1.04 (P1), 1.06 (P2) and 1.06 (P3),
 where 1.0 is full.
+
+(3) Stopped in hold repair, with 13,692 endpoints failing.
+(4) Detailed routing stopped at DRT-0255 on pins of two coefficient banks.
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
 standard cells with taps (P rows). P1r is P1 again from its global

@@ -31,6 +31,9 @@ SUPPLY_LAYER = "M7"
 SCAN_CHAINS = 16
 CONFIG_CHAIN = 15
 
+# M4 track pitch in um
+M4_PITCH_UM = 0.048
+
 # Master, unit, edge it stands flush with
 MACROS = {
     "u_bank_a0": ("fakeram7_128x64", "south"),
@@ -160,7 +163,9 @@ def check_macros(geometry, macros):
         x, y = inst.getLocation()
         check(f"macro {unit} on grid", x % grid == 0 and y % grid == 0, f"{x} {y} dbu")
         edge = MACROS[unit][1]
-        flush = abs(box[1] - core[1]) < 1e-3 if edge == "south" else abs(box[3] - core[3]) < 1e-3
+        # Flush within one M4 track pitch, by which a macro moves to put its pins on the tracks
+        gap = box[1] - core[1] if edge == "south" else core[3] - box[3]
+        flush = -1e-3 < gap < M4_PITCH_UM
         check(f"macro {unit} flush with {edge} edge", flush, f"{box}")
 
         halo = inst.getHalo()

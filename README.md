@@ -17,41 +17,56 @@ yellow, settle purple, output magenta, snapshot store teal, register port
 and coefficient input brown. The grey blocks are the SRAMs: the coefficient
 banks on the south edge, the rate tables and the snapshot bank on the north.
 
-**The block is not signed off.** The flow stops at placement, and no whole
-`signoff` run has been made. The figures below come from commit
-`5c9b96d` and the runs named in the table (records in `runs/`). Timing
-figures rest on the SRAMs' typical-only views, derated by 10%, and are
-estimates.
+**The block is not signed off.** The flow now runs through the clock tree
+and global route, but detailed routing of run R1 stopped on pins of two
+coefficient banks (DRT-0255), so there is no routed database, GDS or whole
+`signoff` run yet. The RTL is frozen at commit `5c9b96d`, and the outline
+below is fixed from its synthesized netlist. The figures come from the runs
+named in the table (records in `runs/`), made with the flow of commit
+`bce5e18`. Timing figures rest on the SRAMs' typical-only views, derated by
+10%, and are estimates.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Setup at placement | WNS -50 ps or better at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | WNS -30.8 ps, TNS -0.32 ns, 25 endpoints | P3 | met at placement |
-| Setup at sign-off | 0 ps after routing | not routed | | open |
-| Hold | 8 ps at SS and FF | 0 ps at SS, -9.3 ps at FF (SRAM inputs), before the tree and its hold repair | P3 | open |
+| Setup after the tree | 0 ps | WNS -125.2 ps, TNS -14.6 ns, 558 endpoints, global-route parasitics | R1 | open |
+| Hold | 8 ps at SS and FF | +8.4 ps at FF, global-route parasitics | R1 | met before detailed routing |
+| Global route | no overflow on M2 to M7 | no overflow, M2 at 48% | R1 | met |
+| Detailed route, GDS | routed, DRC clean | stopped at DRT-0255 | R1 | open |
 | 32x32 latency, 4 lanes | 288 cycles | 285 cycles | bench `test=workload` | met |
 | 32x32 interval, 4 lanes | 288 cycles | 258 cycles | bench `test=workload` | met |
 | 32x32 latency and interval, 8 lanes | 160 cycles | 158 and 130 cycles | `tests/lanes.sh 8` | met |
-| SLVT share | 35% of cells | 18.7% | P3 | met at placement |
-| Cells | about 52,000 placed | 132,690 at synthesis, 139,449 placed with taps | P3 | open |
+| SLVT share | 35% of cells | 20.3% | R1 at global route | met |
+| Cells | about 52,000 placed | 132,690 at synthesis, 152,949 with taps after global route | S4, R1 | open |
 | Utilization at floorplan | 46% | 45.8% (46.4% after placement) | P3 | met |
-| Outline | 5:1 strip | die 516.0 x 104.8 um, core 513.9 x 102.6 um | P3 | met, not yet frozen |
-| Static IR drop | 1.5% per rail (block share of 3%) | not run | | open |
+| Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
+| Static IR drop | 1.5% per rail (block share of 3%) | not run; feed points at the top's M8 crossings are set | | open |
 | Region density | within 10 points of the block | west end 31.9% against 42.1% | P3 | open by 0.2 points |
 | Port budgets, uncertainty, derates | as locked | `signoff --early` passes | P3 | met before routing |
 | Bench coverage | 90% of lines and branches | 99.7% of lines (781 of 783), 99.7% of branches (370 of 371) | `signoff --only coverage` | met |
+| Crossings, equivalence, structure | sign-off checks | pass on the global-route netlist | R1 | met before routing |
 | Sign-off | SIGNOFF PASS | `lock`, `design`, `bench`, `coverage`, `mutants` pass; no whole run | CI | open |
 
 ## Open items
 
-- Clock tree, routing, GDS, hand-off views and the whole `signoff` run have
-  not been made, so every layout, timing and decks check of sign-off is
-  pending (`signoff/pending`). Hold at FF misses by 9.3 ps before the tree.
+- Detailed routing stopped at 70% of its first pass on pins of `u_bank_a0`
+  and `u_bank_b1`, whose M4 pins lay off the M4 tracks. The floorplan now
+  moves each macro by less than a track pitch onto the tracks (24 nm for the
+  banks); this is checked on the floorplan only, and the route has not been
+  run again. Fill, GDS, the hand-off views, the network report on routed
+  wires and the whole `signoff` run in both modes wait on it, and every
+  layout, timing and decks check of sign-off is pending (`signoff/pending`).
+- Setup misses by 125 ps after the tree. The tree spreads the register
+  arrivals over about 115 ps at SS, which costs the lane stages about 100 ps
+  against their ideal-clock placement, and the clock gates' enables lose the
+  latency of their gated subtrees. No ECO has been run.
 - The design is 2.5 times the planned 52,000 cells (132,690 at synthesis).
   The lanes' products and squarers and the engines' cost differences are kept
   at full precision and built for speed. Four lanes, the fewer of the two
-  accepted counts, came nearest (`runs/first_synthesis.rst`).
+  accepted counts, came nearest (`runs/first_synthesis.rst`). Sign-off's own
+  size bar, 1.5 times the locked 104,000 cells, passes.
 - The region density check fails by 0.2 points at the west end in P3 (it
   passed in P2). The region widths are still the plan's first estimates.
 - One branch of the RTL is never taken by the bench: the register port's
@@ -90,7 +105,10 @@ before the coverage check joined, which adds a Verilator build of its own
 |---|---|
 | `make model-test`, `make cases` | Reference model tests, and regeneration of `tests/cases/` |
 | `make bench`, `make lanes8` | The bench at 4 lanes, and at 8 lanes |
-| `make synth`, `make floorplan`, `make place` | Flow stages, each saved in `build/flow` |
+| `make synth`, `make floorplan`, `make place` | Flow stages, each saved in `build/flow` and redone when its inputs change |
+| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | Clock tree, global and detailed route, final database and GDS (`make flow` runs all) |
+| `make signoff` | The whole `signoff run signoff/rdoq.toml`, both modes at every corner, on the routed database |
+| `make feed-points`, `make layout-picture` | Feed points of the drop analysis (`signoff/rdoq.sources.toml`), and the layout picture from the GDS |
 | `make check-floorplan`, `make regions` | Floorplan targets, region density and boundary wires |
 | `make fourstate`, `make scan-shift`, `make slvt-share` | Four-state outputs after reset, shift through all 16 chains, SLVT share |
 | `make network-report`, `make port-clock-report`, `make utilization-report` | Wires and slack of the network stages, clock arrival at the port registers, area over the core; each has a `-fails` target |
