@@ -112,6 +112,11 @@ through the built tree, so the models' clock-to-output and setup arcs include
 the block's insertion delay. ``scan_en`` and ``test_mode`` are held at 0 in
 the functional mode, so the models have no arcs on them.
 
+The block is one flat level, with no hardened partition inside it, so
+there is no hierarchy whose flat timing could differ from its views: the
+models are checked against the block's own timing only. The top's flat
+timing across its own hierarchy is the top's task.
+
 The kit's extraction rules hold a single corner, so the two SPEF files carry
 the same extraction. The constraints are read on the final database and
 written out again with ``write_sdc``. Each port delay then names the

@@ -10,7 +10,7 @@ FOURSTATE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 SCAN_DB           ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SLVT_DB           ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: fourstate fourstate-fails scan-shift scan-shift-fails slvt-share slvt-share-fails regions
+.PHONY: fourstate fourstate-fails scan-shift scan-shift-fails slvt-share slvt-share-fails regions final-checks
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset, on the synthesized netlist
@@ -89,3 +89,15 @@ REGIONS_DB ?= $(FLOW_RESULTS)/3_place.odb
 
 regions: place
 	openroad -python -exit $(CHECKS_ROOT)/scripts/region_check.py $(REGIONS_DB)
+
+# ----------------------------------------------------------------------------
+# The same checks on the final database and netlist
+# ----------------------------------------------------------------------------
+
+# scan_out is the last flop of each chain there, which has no reset: its
+# unknown samples are printed and not judged (+scan_out_unreset)
+final-checks: final
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_WORK=$(CHECKS_WORK)/final
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FLOW_RESULTS)/6_final.v CHECKS_WORK=$(CHECKS_WORK)/final \
+	  FOURSTATE_PLUSARGS=+scan_out_unreset
+	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_WORK=$(CHECKS_WORK)/final

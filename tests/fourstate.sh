@@ -45,7 +45,7 @@ iverilog -g2012 -o "$work"/fourstate.vvp -s fourstate_tb \
 # ----------------------------------------------------------------------------
 
 status=0
-timeout 900 vvp -n "$work"/fourstate.vvp > "$work"/sim.log 2>&1 || status=$?
+timeout 900 vvp -n "$work"/fourstate.vvp ${FOURSTATE_PLUSARGS:-} > "$work"/sim.log 2>&1 || status=$?
 grep '^FOURSTATE' "$work"/sim.log || true
 [[ $status -eq 0 ]] || fail "simulation ended with status $status, see $work/sim.log"
 

@@ -103,6 +103,10 @@ module fourstate_tb;
   integer samples  = 0;
   integer failures = 0;
   integer opened   = -1;
+  integer scan_out_unknown = 0;
+  reg     scan_out_unreset = 1'b0;
+
+  initial scan_out_unreset = $test$plusargs("scan_out_unreset");
 
   task fail;
     input [8*64-1:0] message;
@@ -145,10 +149,18 @@ module fourstate_tb;
       known("lvl_tu_end",      lvl_tu_end);
       known("lvl_tu_coded",    lvl_tu_coded);
       known("reg_ack",         reg_ack);
+      // On a stitched netlist each scan_out bit is the last flop of a
+      // chain, which has no reset (no scan flop of the kit has one): with
+      // +scan_out_unreset its unknown samples are counted and printed, not
+      // failed. scan_out is a test output, not a control output.
       if (^scan_out === 1'bx) begin
-        fail("scan_out is unknown");
-        if (failures <= MAX_REPORTS) begin
-          $display("  scan_out = %b", scan_out);
+        if (scan_out_unreset) begin
+          scan_out_unknown = scan_out_unknown + 1;
+        end else begin
+          fail("scan_out is unknown");
+          if (failures <= MAX_REPORTS) begin
+            $display("  scan_out = %b", scan_out);
+          end
         end
       end
 
@@ -180,6 +192,10 @@ module fourstate_tb;
 
     if (cycle == RESET_CYCLES + IDLE_CYCLES) begin
       $display("FOURSTATE samples %0d, ports open %0d cycles after reset", samples, opened);
+      if (scan_out_unreset) begin
+        $display("FOURSTATE NOTE scan_out unknown in %0d of %0d samples (chain-end flops without reset, not judged)",
+                 scan_out_unknown, samples);
+      end
       if (failures == 0 && samples > 0) begin
         $display("FOURSTATE PASS");
       end else begin
