@@ -25,7 +25,8 @@ FLOORPLAN_ODB ?= $(REPORT_RESULTS)/2_floorplan.odb
 NETWORK_LANES := $(shell sed -n 's/^`define RDOQ_LANES \([0-9]*\)/\1/p' $(REPORTS_ROOT)/rtl/rdoq_pkg.sv)
 
 .PHONY: network-report network-report-fails port-clock-report port-clock-report-fails \
-        utilization-report utilization-report-fails handoff
+        utilization-report utilization-report-fails handoff \
+        clock-arrival-report clock-arrival-report-fails
 
 # ----------------------------------------------------------------------------
 # Liberty by corner
@@ -109,6 +110,28 @@ port-clock-report-fails:
 	  REPORT_WORK=$(PORT_CLOCK_FAILS) > $(PORT_CLOCK_FAILS)/placed.log 2>&1
 	grep -q '^FAIL clock .* is ideal at slow: no built clock tree' $(PORT_CLOCK_FAILS)/placed.log
 	@echo "port-clock-report-fails: the placed database without a tree was refused"
+
+# ----------------------------------------------------------------------------
+# Clock arrival by unit: gated and free registers, clock gates, SRAMs
+# ----------------------------------------------------------------------------
+
+clock-arrival-report:
+	mkdir -p $(REPORT_WORK)
+	rm -f $(REPORT_WORK)/clock_arrival_slow.rst $(REPORT_WORK)/clock_arrival_fast.rst $(REPORT_WORK)/clock_arrival_report.rst
+	@$(call session,slow,clock_arrival_report,$(REPORT_WORK)/clock_arrival_slow.rst)
+	@$(call session,fast,clock_arrival_report,$(REPORT_WORK)/clock_arrival_fast.rst)
+	cat $(REPORT_WORK)/clock_arrival_slow.rst $(REPORT_WORK)/clock_arrival_fast.rst > $(REPORT_WORK)/clock_arrival_report.rst
+	cat $(REPORT_WORK)/clock_arrival_report.rst
+
+CLOCK_ARRIVAL_FAILS = $(REPORT_WORK)/clock_arrival_fails
+
+clock-arrival-report-fails:
+	rm -rf $(CLOCK_ARRIVAL_FAILS)
+	mkdir -p $(CLOCK_ARRIVAL_FAILS)
+	! $(MAKE) --no-print-directory clock-arrival-report ODB=$(PLACED_ODB) SPEF= \
+	  REPORT_WORK=$(CLOCK_ARRIVAL_FAILS) > $(CLOCK_ARRIVAL_FAILS)/placed.log 2>&1
+	grep -q '^FAIL clock .* is ideal at slow: no built clock tree' $(CLOCK_ARRIVAL_FAILS)/placed.log
+	@echo "clock-arrival-report-fails: the placed database without a tree was refused"
 
 # ----------------------------------------------------------------------------
 # Utilization
