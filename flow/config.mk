@@ -114,6 +114,12 @@ export POST_RESIZE_TCL    = $(RDOQ_FLOW_DIR)/resize.tcl
 # again on it.
 export HOLD_SLACK_MARGIN  = 10
 
+# Branches behind clock gates that the builder leaves early get buffers ahead
+# of the gate (gate_balance.tcl), to within this many ps of the free
+# registers' mean latency at the slow corner
+export RDOQ_GATE_BALANCE  = 1
+export RDOQ_GATE_BALANCE_TOLERANCE = 10
+
 # A BUFx12 tree in the flops' Vt; the wire estimate follows the layer the
 # tree is routed on (cts_pre.tcl)
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
@@ -126,7 +132,12 @@ export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
 # script. It repairs slews, loads and timing on its own parasitics and
 # repairs antennas; detailed route repairs antennas once more if needed.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Detailed routing stops after 20 passes of the search and repair, so that
+# the stage ends in bounded time; violations still open then are reported
+# by the DRC check and listed, not hidden
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ----------------------------------------------------------------------------
 # Final

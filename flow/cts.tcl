@@ -25,6 +25,10 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+if {$::env(RDOQ_GATE_BALANCE)} {
+  source $::env(RDOQ_FLOW_DIR)/gate_balance.tcl
+}
+
 report_clock_skew -setup
 report_clock_skew -hold
 

@@ -8,7 +8,7 @@ RDOQ_RTL_DIR  ?= $(RDOQ_ROOT)/rtl
 FLOW_CONFIG   ?= $(RDOQ_FLOW_DIR)/config.mk
 FLOW_WORK     ?= $(RDOQ_ROOT)/build/flow
 FLOW_CORES    := 8
-ROUTE_CORES   := 8
+ROUTE_CORES   := 10
 
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/rdoq/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/rdoq/base
@@ -76,7 +76,7 @@ place: global-place
 
 cts: place
 	$(STAGE) cts --after place \
-	  --inputs $(RDOQ_FLOW_DIR)/cts_build.tcl $(RDOQ_FLOW_DIR)/cts_pre.tcl $(RDOQ_FLOW_DIR)/cts.tcl \
+	  --inputs $(RDOQ_FLOW_DIR)/cts_build.tcl $(RDOQ_FLOW_DIR)/cts_pre.tcl $(RDOQ_FLOW_DIR)/cts.tcl $(RDOQ_FLOW_DIR)/gate_balance.tcl \
 	           $(RDOQ_FLOW_DIR)/scan_reorder.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
 	  --sections 'Clock tree and timing repair' \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
