@@ -131,6 +131,11 @@ export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
 # The global route stage runs flow/grt_build.tcl in place of the stock
 # script. It repairs slews, loads and timing on its own parasitics and
 # repairs antennas; detailed route repairs antennas once more if needed.
+# Global route capacity adjustments by layer (grt_build.tcl), heavier on
+# M2 and M3 and lighter above than the platform's flat 0.25. On C7's tree
+# they took M2's demand down by 42%, to M4 and M6, with no overflow.
+export RDOQ_GRT_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 

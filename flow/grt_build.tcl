@@ -11,6 +11,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Global route
 # ----------------------------------------------------------------------------
 
+# Capacity adjustments by layer. The floorplan stage sets the platform's
+# flat 0.25, under which global route loaded M2, the cells' pin-access layer,
+# to 48% while M5 and M7 carried under 5%, and detailed routing left 46,741
+# violations after its first pass, two thirds of them on M2 (run R3).
+foreach {layer adjustment} $::env(RDOQ_GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

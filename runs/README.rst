@@ -6,7 +6,8 @@ Each row is one run of the flow, or of a stage, that decided something. Its
 record is the file in the last column. Timing is at SS in the functional
 view with ideal clocks, 5% derates, 10% on the SRAMs and placement
 parasitics, and hold is at FF. From C5 on, clocks are propagated through
-the built tree, and R1 uses global-route parasitics. Every figure that
+the built tree, and the R rows use global-route parasitics (the figures
+after the stage's repair). Every figure that
 depends on an SRAM path rests on the typical-only macro views, so it is an
 estimate. No run has finished detailed routing, so DRC counts are not yet
 measured.
@@ -28,6 +29,11 @@ measured.
    C4    tree         4      -116.4      -4.19       (3)         n/a       n/a    n/a         clock_tree_c1.rst
    C5    tree         4      -116.4      -4.19       +8.7        n/a       n/a    n/a         clock_tree_c1.rst
    R1    route        4      -125.2      -14.6       +8.4        0         (4)    n/a         route_r1.rst
+   P4    placement    4      -48.7       -0.68       -9.1        (2)       n/a    n/a         route_r2.rst
+   C6    tree         4      -142.7      n/a         +7.2        n/a       n/a    n/a         route_r2.rst
+   R2    route        4      -180.0      -24.3       +9.6        0         (5)    n/a         route_r2.rst
+   C7    tree         4      -157.4      n/a         +7.2        n/a       n/a    n/a         route_r2.rst
+   R3    route        4      -175.4      -22.4       +10.0       0         (6)    n/a         route_r2.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -37,6 +43,8 @@ where 1.0 is full.
 
 (3) Stopped in hold repair, with 13,692 endpoints failing.
 (4) Detailed routing stopped at DRT-0255 on pins of two coefficient banks.
+(5) Detailed routing started and was cut off with its session.
+(6) See the record.
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
 standard cells with taps (P rows). P1r is P1 again from its global

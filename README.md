@@ -17,29 +17,32 @@ yellow, settle purple, output magenta, snapshot store teal, register port
 and coefficient input brown. The grey blocks are the SRAMs: the coefficient
 banks on the south edge, the rate tables and the snapshot bank on the north.
 
-**The block is not signed off.** The flow now runs through the clock tree
-and global route, but detailed routing of run R1 stopped on pins of two
-coefficient banks (DRT-0255), so there is no routed database, GDS or whole
+**The block is not signed off.** The flow runs through the clock tree and
+global route. Detailed routing of run R3 finished its first pass with
+46,741 violations open, most of them on M2, and was stopped, since the
+remaining passes, the final database and the whole `signoff` run could not
+end within the session; there is no routed database, GDS or whole
 `signoff` run yet. The RTL is frozen at commit `5c9b96d`, and the outline
 below is fixed from its synthesized netlist. The figures come from the runs
-named in the table (records in `runs/`), made with the flow of commit
-`bce5e18`. Timing figures rest on the SRAMs' typical-only views, derated by
-10%, and are estimates.
+named in the table (records in `runs/`): P4 with the flow of commit
+`6804957`, C7 and R3 with the flow of commit `bbb8c77`. Timing figures rest
+on the SRAMs' typical-only views, derated by 10%, and are estimates.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup at placement | WNS -50 ps or better at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | WNS -30.8 ps, TNS -0.32 ns, 25 endpoints | P3 | met at placement |
-| Setup after the tree | 0 ps | WNS -125.2 ps, TNS -14.6 ns, 558 endpoints, global-route parasitics | R1 | open |
-| Hold | 8 ps at SS and FF | +8.4 ps at FF, global-route parasitics | R1 | met before detailed routing |
-| Global route | no overflow on M2 to M7 | no overflow, M2 at 48% | R1 | met |
-| Detailed route, GDS | routed, DRC clean | stopped at DRT-0255 | R1 | open |
+| Setup at placement | WNS -50 ps or better at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | WNS -48.7 ps, TNS -0.68 ns, 37 endpoints | P4 | met at placement |
+| Clock gate branches | balanced to the free registers | branch means -9.9 to +51.1 ps of the free mean (576.3 ps at SS) | C7 | open: late branches |
+| Setup after the tree | 0 ps | WNS -175.4 ps, TNS -22.4 ns, 733 endpoints, global-route parasitics | R3 | open |
+| Hold | 8 ps at SS and FF | +10.0 ps at FF, global-route parasitics | R3 | met before detailed routing |
+| Global route | no overflow on M2 to M7 | no overflow, M2 at 48% | R3 | met |
+| Detailed route, GDS | routed, DRC clean | 46,741 violations after the first pass; stopped | R3 | open |
 | 32x32 latency, 4 lanes | 288 cycles | 285 cycles | bench `test=workload` | met |
 | 32x32 interval, 4 lanes | 288 cycles | 258 cycles | bench `test=workload` | met |
 | 32x32 latency and interval, 8 lanes | 160 cycles | 158 and 130 cycles | `tests/lanes.sh 8` | met |
-| SLVT share | 35% of cells | 20.3% | R1 at global route | met |
-| Cells | about 52,000 placed | 132,690 at synthesis, 152,949 with taps after global route | S4, R1 | open |
+| SLVT share | 35% of cells | 19.9% | R3 at global route | met |
+| Cells | about 52,000 placed | 132,690 at synthesis, 152,950 with taps after global route | S4, R3 | open |
 | Utilization at floorplan | 46% | 45.8% (46.4% after placement) | P3 | met |
 | Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
 | Static IR drop | 1.5% per rail (block share of 3%) | not run; feed points at the top's M8 crossings are set | | open |
@@ -51,17 +54,26 @@ named in the table (records in `runs/`), made with the flow of commit
 
 ## Open items
 
-- Detailed routing stopped at 70% of its first pass on pins of `u_bank_a0`
-  and `u_bank_b1`, whose M4 pins lay off the M4 tracks. The floorplan now
-  moves each macro by less than a track pitch onto the tracks (24 nm for the
-  banks); this is checked on the floorplan only, and the route has not been
-  run again. Fill, GDS, the hand-off views, the network report on routed
-  wires and the whole `signoff` run in both modes wait on it, and every
-  layout, timing and decks check of sign-off is pending (`signoff/pending`).
-- Setup misses by 125 ps after the tree. The tree spreads the register
-  arrivals over about 115 ps at SS, which costs the lane stages about 100 ps
-  against their ideal-clock placement, and the clock gates' enables lose the
-  latency of their gated subtrees. No ECO has been run.
+- Detailed routing (run R3, 10 threads) took 75 minutes for its first pass
+  and left 46,741 violations, two thirds of them on M2 (end-of-line
+  keep-outs, shorts and spacing at the cells' pins), with the router's
+  memory at 46 GB of the machine's 47 GB. It was stopped at the second pass,
+  since the rest could not end within the session. The macro pins now lie on
+  the routing tracks, and no pin-access error (DRT-0255) recurred. Global
+  route had loaded M2 to 48% under the platform's flat 0.25 capacity
+  adjustment while M5 and M7 carried under 5%; the global route stage now
+  sets heavier adjustments on M2 and M3 (see `runs/route_r2.rst`), which is
+  judged at global route only. Fill, GDS, the hand-off views, the network
+  report on routed wires and the whole `signoff` run in both modes wait on
+  the route, and every layout, timing and decks check of sign-off is
+  pending (`signoff/pending`).
+- Setup misses by 175 ps at global route (R3). The worst paths are engine
+  1's level choice (`d_chosen`) and rate start, with about 890 ps of logic,
+  and lane stages whose capture branch leads the launch branch. The gate
+  balance of the tree stage moved the early clock-gate branches to the free
+  registers' mean, but branches that trail it (lane 0 stages 0 to 2, up to
+  51 ps late) are left as they are, and the arrivals inside the engines' and
+  the network's branches still span about 115 ps at SS. No ECO has been run.
 - The design is 2.5 times the planned 52,000 cells (132,690 at synthesis).
   The lanes' products and squarers and the engines' cost differences are kept
   at full precision and built for speed. Four lanes, the fewer of the two
@@ -80,8 +92,15 @@ named in the table (records in `runs/`), made with the flow of commit
   own last beat overwrites before any read at 4 lanes, and a lane valid bit
   stuck at 1, which only keeps a stage's clock gate open.
 - The region, SLVT, floorplan and scan checks ran on P3's database. The
-  four-state check ran on the synthesized netlist only: on the stitched
-  netlist `scan_out` shows the last flop of each chain, which has no reset.
+  four-state check ran on the synthesized netlist only. `make final-checks`
+  runs the scan shift, the four-state check and the SLVT share on the final
+  database and netlist; on the stitched netlist `scan_out` shows the last
+  flop of each chain, which has no reset, so there its unknown samples are
+  counted and not judged. It has not run, since there is no final database.
+- The clock arrival report (`make clock-arrival-report`) and the port clock
+  report ran on C7's tree with placement parasitics only: port registers lie
+  -30.4 to +55.2 ps from the mean arrival at SS, the widest being the scan
+  outputs and the snapshot inputs.
 
 ## Use
 
@@ -111,7 +130,8 @@ before the coverage check joined, which adds a Verilator build of its own
 | `make feed-points`, `make layout-picture` | Feed points of the drop analysis (`signoff/rdoq.sources.toml`), and the layout picture from the GDS |
 | `make check-floorplan`, `make regions` | Floorplan targets, region density and boundary wires |
 | `make fourstate`, `make scan-shift`, `make slvt-share` | Four-state outputs after reset, shift through all 16 chains, SLVT share |
-| `make network-report`, `make port-clock-report`, `make utilization-report` | Wires and slack of the network stages, clock arrival at the port registers, area over the core; each has a `-fails` target |
+| `make network-report`, `make port-clock-report`, `make clock-arrival-report`, `make utilization-report` | Wires and slack of the network stages, clock arrival at the port registers, clock arrival by unit and branch, area over the core; each has a `-fails` target |
+| `make final-checks` | Scan shift, four-state outputs and SLVT share on the final database and netlist |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlist and SDC in `build/handoff` (SRAM figures in the Liberty are estimates) |
 
 `build/` is a link to a scratch folder, made by hand and not committed.
