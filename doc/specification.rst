@@ -373,7 +373,14 @@ after synthesis.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``rdoq_clock_gate``, with the
 test enable driven by ``test_mode``. They gate thread buffers, lane
-pipelines, the operand tables and the FIFO entries.
+pipelines, the operand tables and the FIFO entries. The tree builder
+balances each gate's branch on its own; the tree stage then puts buffers
+ahead of each gate whose registers' mean latency at SS leads that of the
+registers on free branches by more than 10 ps, and moves the clock pin of
+each gate whose branch trails them by as much one buffer up the tree,
+keeping the move only where it brings the branch nearer the mean
+(``flow/gate_balance.tcl``). The SDC is read after this, so that the port
+delays take their reference register from the balanced tree.
 
 The resets ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the
 pin. Each passes a two-flop synchronizer and then a registered tree of

@@ -17,17 +17,22 @@ foreach entry $::rdoq_macro_clocks {
   utl::report "Macro clock $macro/clk joined to leaf net [$leaf getName] of $ref"
 }
 
-# Port delays count from the mean arrival at the registers, which exists only
-# once the tree is built, so the SDC is read again before repair
 set ::clock_tree_built 1
-read_sdc $::env(RDOQ_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# The clock gates' branches are balanced first, since the SDC's port delays
+# take their reference from the register nearest the mean arrival
 if {$::env(RDOQ_GATE_BALANCE)} {
   source $::env(RDOQ_FLOW_DIR)/gate_balance.tcl
 }
+
+# Port delays count from the mean arrival at the registers, which exists only
+# once the tree is built, so the SDC is read again before repair
+read_sdc $::env(RDOQ_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 report_clock_skew -setup
 report_clock_skew -hold

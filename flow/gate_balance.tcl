@@ -1,5 +1,5 @@
 # ============================================================================
-# gate_balance.tcl : delay ahead of early clock gates
+# gate_balance.tcl : clock gate branches to the free registers' mean
 # ============================================================================
 #
 # The tree builder balances each clock gate's branch on its own, and the
@@ -7,11 +7,19 @@
 # branches (clock arrival report on the tree of run C6). For each gate whose
 # registers' mean latency at the slow corner lies more than
 # RDOQ_GATE_BALANCE_TOLERANCE ps before the free registers' mean, a chain of
-# buffers is put ahead of the gate's clock pin, sized by the measured delay
-# of one buffer. A gate whose branch is late is reported and left alone:
-# delay can only be added. Two passes; the second mends what the first's
-# estimate of the buffer delay missed. Sourced in cts.tcl once the SDC has
-# been read on the built tree, before timing repair.
+# buffers is put ahead of the gate's clock pin, sized by the delay of one
+# buffer. A gate whose branch is late by as much has its clock pin moved one
+# buffer up the tree, and the move is undone if it leaves the branch further
+# from the mean; a buffer left without a load is removed. Three passes: each
+# later one sizes the chains by the shift that the pass before measured and
+# mends its overshoot. Sourced in cts.tcl once the SDC has been read on the
+# built tree, before timing repair.
+
+# The latency of each register's active edge comes from sign-off's
+# mean-arrival helper, which the SDC sources too
+if {![namespace exists ::clock_arrival]} {
+  source /opt/signoff/sdc.tcl
+}
 
 namespace eval ::gate_balance {
   variable cell BUFx2_ASAP7_75t_R
@@ -84,48 +92,139 @@ namespace eval ::gate_balance {
     }
   }
 
+  # Takes the gate's clock pin one buffer up the tree: it joins the net at
+  # the input of the buffer that drives it. Returns {old_net buffer} or an
+  # empty list where the driver is no buffer (an inverter, a gate, a port).
+  proc bypass {gate} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm "$gate/CLK"]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} { return {} }
+    set input NULL
+    foreach candidate [$buffer getITerms] {
+      if {[$candidate isInputSignal]} { set input $candidate; break }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return {} }
+    $iterm disconnect
+    $iterm connect [$input getNet]
+    return [list [$net getName] [$buffer getName]]
+  }
+
+  # A buffer whose output net has no load left is removed with that net
+  proc prune {net_name buffer_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set buffer [$block findInst $buffer_name]
+    # Two gates on one buffer: the first prune has removed it
+    if {$net eq "NULL" || $buffer eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { return 0 }
+    }
+    if {[llength [$net getBTerms]]} { return 0 }
+    # The tree builder marks its buffers and nets do-not-touch
+    $buffer setDoNotTouch 0
+    $net setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    return 1
+  }
+
   proc run {} {
     variable tolerance
     variable most
     variable cell
-    # One buffer's delay, first estimate at the slow corner; the second pass
-    # corrects it
+    # One buffer's delay at the slow corner, first estimate; later passes
+    # use the shift that the earlier pass measured
     set step 16.0
-    for {set pass 1} {$pass <= 2} {incr pass} {
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= 3} {incr pass} {
       lassign [measure] target means
       utl::report [format "Gate balance pass %d: free registers' mean %.1f ps, %d gates" $pass $target [dict size $means]]
       set added 0
-      set late 0
+      set moved {}
+      set grown {}
+      # Chains first: insert_buffer keeps the parasitics estimate, which the
+      # pin moves below leave stale until the next estimate_parasitics
+      set late {}
       dict for {gate entry} $means {
         lassign $entry mean n
         set early [expr {$target - $mean}]
         if {$early < -$tolerance} {
-          incr late
-          if {$pass == 1} {
-            utl::report [format "  late   %-40s %3d registers, mean %.1f ps (%+.1f)" $gate $n $mean [expr {-$early}]]
-          }
+          dict set late $gate $entry
           continue
         }
         if {$early <= $tolerance} continue
         set buffers [expr {min($most, max(1, int(round($early / $step))))}]
         utl::report [format "  early  %-40s %3d registers, mean %.1f ps (-%.1f): %d x %s" $gate $n $mean $early $buffers $cell]
         insert $gate $buffers
+        dict set grown $gate [list $mean $buffers]
         incr added $buffers
       }
-      utl::report "Gate balance pass $pass: $added buffers added, $late gates late"
-      if {!$added} break
+      dict for {gate entry} $late {
+        lassign $entry mean n
+        set off [expr {$mean - $target}]
+        set undo [bypass $gate]
+        if {[llength $undo]} {
+          dict set moved $gate [concat $undo [list $off]]
+          utl::report [format "  late   %-40s %3d registers, mean %.1f ps (%+.1f): clock pin one buffer up" $gate $n $mean $off]
+        } else {
+          utl::report [format "  late   %-40s %3d registers, mean %.1f ps (%+.1f): no buffer above, left" $gate $n $mean $off]
+        }
+      }
+      utl::report "Gate balance pass $pass: $added buffers added, [dict size $moved] clock pins moved up"
+      if {!$added && ![dict size $moved]} break
       estimate_parasitics -placement
+
+      # A move that left the branch further from the mean is undone; a
+      # buffer left without a load is removed
+      lassign [measure] target after
+      set undone 0
+      set pruned 0
+      set kept {}
+      dict for {gate entry} $moved {
+        lassign $entry net buffer late
+        set now [expr {[lindex [dict get $after $gate] 0] - $target}]
+        if {abs($now) >= $late} {
+          set iterm [$block findITerm "$gate/CLK"]
+          $iterm disconnect
+          $iterm connect [$block findNet $net]
+          incr undone
+        } else {
+          lappend kept $net $buffer
+        }
+      }
+      foreach {net buffer} $kept {
+        incr pruned [prune $net $buffer]
+      }
+      set shifts {}
+      dict for {gate entry} $grown {
+        lassign $entry before buffers
+        lappend shifts [expr {([lindex [dict get $after $gate] 0] - $before) / $buffers}]
+      }
+      if {[llength $shifts]} {
+        set step [expr {max(4.0, [tcl::mathop::+ {*}$shifts] / [llength $shifts])}]
+      }
+      utl::report [format "Gate balance pass %d: %d moves undone, %d buffers removed, %.1f ps a buffer" \
+        $pass $undone $pruned $step]
+      if {$undone || $pruned} {
+        estimate_parasitics -placement
+      }
     }
     lassign [measure] target means
     set worst_early 0.0
     set worst_late 0.0
+    set outside 0
     dict for {gate entry} $means {
       set off [expr {[lindex $entry 0] - $target}]
       set worst_early [expr {min($worst_early, $off)}]
       set worst_late [expr {max($worst_late, $off)}]
+      if {abs($off) > $tolerance} { incr outside }
     }
-    utl::report [format "Gate balance result: branch means from %+.1f to %+.1f ps of the free mean %.1f ps" \
-      $worst_early $worst_late $target]
+    utl::report [format "Gate balance result: branch means from %+.1f to %+.1f ps of the free mean %.1f ps, %d gates outside %.0f ps" \
+      $worst_early $worst_late $target $outside $tolerance]
   }
 }
 

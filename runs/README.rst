@@ -34,6 +34,7 @@ measured.
    R2    route        4      -180.0      -24.3       +9.6        0         (5)    n/a         route_r2.rst
    C7    tree         4      -157.4      n/a         +7.2        n/a       n/a    n/a         route_r2.rst
    R3    route        4      -175.4      -22.4       +10.0       0         (6)    n/a         route_r2.rst
+   C8    tree         4      -159.1      n/a         +7.2        n/a       n/a    n/a         route_r2.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.

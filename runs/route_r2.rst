@@ -1,6 +1,6 @@
-==============================================
-Runs P4, C6, R2, C7 and R3: to the routed block
-==============================================
+===================================================
+Runs P4, C6, R2, C7, R3 and C8: to the routed block
+===================================================
 
 These runs take the frozen RTL (commit ``5c9b96d``) from synthesis to the
 routed block. Timing is at SS in the functional view (``scan_en`` and
@@ -123,6 +123,42 @@ inside the engines' and the network's branches. ``make port-clock-report``
 on the same tree put the port registers within -30.4 to +55.2 ps of the
 clock mean (571.4 ps) at SS; the widest are the scan outputs (+55.2) and the
 snapshot inputs (+46.9).
+
+C8: clock tree with late gates moved up
+======================================
+
+C8 is the tree stage with the gate balance extended (the flow of the commit
+that adds this section), on P4, 31 minutes. Each pass now also moves the
+clock pin of every gate whose branch trails the free registers' mean by
+more than 10 ps one buffer up the tree, undoes a move that leaves the
+branch further from the mean, and removes a buffer left without a load;
+the chains are sized by the shift that the pass before measured. The SDC is
+read after the balance, so that the port delays' reference register comes
+from the balanced tree.
+
+.. table:: Gate balance passes, C8
+
+   ====  ==============  ===========  =============  ================  ==================
+   Pass  Buffers added   Pins moved   Moves undone   Buffers removed   Shift a buffer
+   ====  ==============  ===========  =============  ================  ==================
+   1     100             64           21             12                25.8 ps
+   2     7               81           19             41                39.9 ps
+   3     6               30           7              13                29.9 ps
+   ====  ==============  ===========  =============  ================  ==================
+
+The first pass's estimate of 16 ps a buffer was short of the measured
+25.8 ps, which is where C7 overshot. The branch means end between 20.1 ps
+early and 26.8 ps late of the free mean (576.3 ps), with 53 of the 291
+gates outside 10 ps; C7 ended at 9.9 ps early to 51.1 ps late with 97
+gates outside.
+
+Setup repair took the worst slack from -364.9 ps (548 endpoints) to
+-159.1 ps (424 endpoints, TNS -10.9 ns, repair table), against -157.4 ps in
+C7, with the same worst endpoint. Hold repair found 4,313 endpoints and
+added 7,102 buffers (C7: 4,241; area +2.0%) for +10.0 ps, its last
+endpoint a scan input of the network: the moves cost hold buffers rather
+than saving them, which is not yet explained. SLVT was 18.8% of 151,416
+cells.
 
 R3: global route on C7
 ======================

@@ -25,7 +25,8 @@ end within the session; there is no routed database, GDS or whole
 `signoff` run yet. The RTL is frozen at commit `5c9b96d`, and the outline
 below is fixed from its synthesized netlist. The figures come from the runs
 named in the table (records in `runs/`): P4 with the flow of commit
-`6804957`, C7 and R3 with the flow of commit `bbb8c77`. Timing figures rest
+`6804957`, C7 and R3 with the flow of commit `bbb8c77`, C8 with the flow
+of the commit that records it. Timing figures rest
 on the SRAMs' typical-only views, derated by 10%, and are estimates.
 
 ## Targets
@@ -33,7 +34,7 @@ on the SRAMs' typical-only views, derated by 10%, and are estimates.
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Setup at placement | WNS -50 ps or better at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | WNS -48.7 ps, TNS -0.68 ns, 37 endpoints | P4 | met at placement |
-| Clock gate branches | balanced to the free registers | branch means -9.9 to +51.1 ps of the free mean (576.3 ps at SS) | C7 | open: late branches |
+| Clock gate branches | balanced to the free registers | branch means -20.1 to +26.8 ps of the free mean (576.3 ps at SS), 53 of 291 gates outside 10 ps | C8 | open |
 | Setup after the tree | 0 ps | WNS -175.4 ps, TNS -22.4 ns, 733 endpoints, global-route parasitics | R3 | open |
 | Hold | 8 ps at SS and FF | +10.0 ps at FF, global-route parasitics | R3 | met before detailed routing |
 | Global route | no overflow on M2 to M7 | no overflow, M2 at 48% | R3 | met |
@@ -68,12 +69,15 @@ on the SRAMs' typical-only views, derated by 10%, and are estimates.
   the route, and every layout, timing and decks check of sign-off is
   pending (`signoff/pending`).
 - Setup misses by 175 ps at global route (R3). The worst paths are engine
-  1's level choice (`d_chosen`) and rate start, with about 890 ps of logic,
-  and lane stages whose capture branch leads the launch branch. The gate
-  balance of the tree stage moved the early clock-gate branches to the free
-  registers' mean, but branches that trail it (lane 0 stages 0 to 2, up to
-  51 ps late) are left as they are, and the arrivals inside the engines' and
-  the network's branches still span about 115 ps at SS. No ECO has been run.
+  1's level choice (`d_chosen`) and rate start, where 156 ps of the miss is
+  skew between two free registers of the engine (launch at 696 ps, capture
+  at 540 ps), the coefficient input, whose port delay counted from a
+  reference register 50 ps late, and lane 3's stage-gate enables. The tree
+  stage now balances the clock-gate branches in both directions and reads
+  the SDC after (run C8: branch means -20.1 to +26.8 ps of the free mean),
+  but C8's hold repair needed 7,102 buffers against C7's 4,241, which is
+  not yet explained, and its setup after repair (-159.1 ps) equals C7's.
+  No ECO has been run.
 - The design is 2.5 times the planned 52,000 cells (132,690 at synthesis).
   The lanes' products and squarers and the engines' cost differences are kept
   at full precision and built for speed. Four lanes, the fewer of the two
