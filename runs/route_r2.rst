@@ -160,6 +160,15 @@ endpoint a scan input of the network: the moves cost hold buffers rather
 than saving them, which is not yet explained. SLVT was 18.8% of 151,416
 cells.
 
+``make port-clock-report`` on C8's tree (placement parasitics) puts the
+mean arrival of all clk registers at 564.1 ps at SS (C7: 571.4 ps), since
+most registers sit behind gates and the moved branches came earlier, while
+the port registers, mostly on free branches, stayed. They now lie -45.8 to
++62.5 ps from the mean (C7: -30.4 to +55.2 ps), the widest again the scan
+ports and the snapshot inputs (+54.3 ps). Balancing the gates to the free
+registers' mean rather than to the mean of all registers is the likely
+cause, and the next tree should take the same target as the port delays.
+
 R3: global route on C7
 ======================
 

@@ -102,9 +102,11 @@ on the SRAMs' typical-only views, derated by 10%, and are estimates.
   flop of each chain, which has no reset, so there its unknown samples are
   counted and not judged. It has not run, since there is no final database.
 - The clock arrival report (`make clock-arrival-report`) and the port clock
-  report ran on C7's tree with placement parasitics only: port registers lie
-  -30.4 to +55.2 ps from the mean arrival at SS, the widest being the scan
-  outputs and the snapshot inputs.
+  report ran on the trees only, with placement parasitics: port registers
+  lie -30.4 to +55.2 ps from the mean arrival at SS on C7's tree and -45.8
+  to +62.5 ps on C8's, the widest being the scan ports and the snapshot
+  inputs. C8 balances the gates to the free registers' mean while the port
+  delays count from the mean of all registers, which C8 moved 7 ps earlier.
 
 ## Use
 
