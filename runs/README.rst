@@ -9,8 +9,8 @@ parasitics, and hold is at FF. From C5 on, clocks are propagated through
 the built tree, and the R rows use global-route parasitics (the figures
 after the stage's repair). Every figure that
 depends on an SRAM path rests on the typical-only macro views, so it is an
-estimate. No run has finished detailed routing, so DRC counts are not yet
-measured.
+estimate. No run has finished detailed routing; R3's first pass is the
+only DRC count so far (see its record).
 
 .. table:: Runs
 
@@ -35,6 +35,7 @@ measured.
    C7    tree         4      -157.4      n/a         +7.2        n/a       n/a    n/a         route_r2.rst
    R3    route        4      -175.4      -22.4       +10.0       0         (6)    n/a         route_r2.rst
    C8    tree         4      -159.1      n/a         +7.2        n/a       n/a    n/a         route_r2.rst
+   R4    route        4      n/a         n/a         n/a         0 (7)     n/a    n/a         route_r2.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -46,6 +47,7 @@ where 1.0 is full.
 (4) Detailed routing stopped at DRT-0255 on pins of two coefficient banks.
 (5) Detailed routing started and was cut off with its session.
 (6) See the record.
+(7) First global route only, before repair; the stage was stopped there.
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
 standard cells with taps (P rows). P1r is P1 again from its global

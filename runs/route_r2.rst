@@ -273,3 +273,28 @@ wire (1.340 m against 1.336 m), with no overflow left; the third kept
 overflow through its repair iterations and was stopped. The global route
 stage now sets the second (``RDOQ_GRT_ADJUSTMENTS`` in ``flow/config.mk``).
 It is judged at global route only: no detailed route has run with it.
+
+R4: global route on C8 with the new adjustments
+===============================================
+
+R4 is the global route stage with ``RDOQ_GRT_ADJUSTMENTS`` on C8's tree.
+Its first global route, before any repair, finished with no overflow after
+4 extra iterations, over 1.343 m of wire:
+
+.. table:: Global route before repair, R4 (thousands of edge units)
+
+   ======  ========  ==========  ==========
+   Layer   Demand    Usage (%)   Overflow
+   ======  ========  ==========  ==========
+   M2      346       57.5        0
+   M3      458       35.7        0
+   M4      586       50.5        0
+   M5      105       7.2         0
+   M6      401       39.6        0
+   M7      3         0.3         0
+   ======  ========  ==========  ==========
+
+Usage is against each layer's adjusted capacity, so M2's 57.5% stands for
+about 28% of its tracks (R3: 48% under 0.25). The stage's repairs, its
+timing figures and the detailed route were not reached in the session and
+the run was stopped after this report.

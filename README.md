@@ -63,8 +63,10 @@ on the SRAMs' typical-only views, derated by 10%, and are estimates.
   the routing tracks, and no pin-access error (DRT-0255) recurred. Global
   route had loaded M2 to 48% under the platform's flat 0.25 capacity
   adjustment while M5 and M7 carried under 5%; the global route stage now
-  sets heavier adjustments on M2 and M3 (see `runs/route_r2.rst`), which is
-  judged at global route only. Fill, GDS, the hand-off views, the network
+  sets heavier adjustments on M2 and M3 (see `runs/route_r2.rst`). With
+  them, R4's first global route on C8's tree had no overflow and put about
+  28% of M2's tracks to use; its repairs and the detailed route have not
+  run. Fill, GDS, the hand-off views, the network
   report on routed wires and the whole `signoff` run in both modes wait on
   the route, and every layout, timing and decks check of sign-off is
   pending (`signoff/pending`).
