@@ -294,7 +294,8 @@ Its first global route, before any repair, finished with no overflow after
    M7      3         0.3         0
    ======  ========  ==========  ==========
 
-Usage is against each layer's adjusted capacity, so M2's 57.5% stands for
-about 28% of its tracks (R3: 48% under 0.25). The stage's repairs, its
+Usage is against each layer's adjusted capacity, so the figures compare
+with R3's by demand: M2 fell from 590 to 346 thousand units (41%), and M4
+and M6 took the difference. The stage's repairs, its
 timing figures and the detailed route were not reached in the session and
 the run was stopped after this report.

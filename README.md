@@ -64,9 +64,8 @@ on the SRAMs' typical-only views, derated by 10%, and are estimates.
   route had loaded M2 to 48% under the platform's flat 0.25 capacity
   adjustment while M5 and M7 carried under 5%; the global route stage now
   sets heavier adjustments on M2 and M3 (see `runs/route_r2.rst`). With
-  them, R4's first global route on C8's tree had no overflow and put about
-  28% of M2's tracks to use; its repairs and the detailed route have not
-  run. Fill, GDS, the hand-off views, the network
+  them, R4's first global route on C8's tree had no overflow and 41% less
+  demand on M2 than R3; its repairs and the detailed route have not run. Fill, GDS, the hand-off views, the network
   report on routed wires and the whole `signoff` run in both modes wait on
   the route, and every layout, timing and decks check of sign-off is
   pending (`signoff/pending`).
