@@ -139,10 +139,11 @@ export RDOQ_GRT_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
-# Detailed routing stops after 20 passes of the search and repair, so that
-# the stage ends in bounded time; violations still open then are reported
-# by the DRC check and listed, not hidden
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing stops after 10 passes of the search and repair, so that
+# the stage ends in bounded time (the first pass alone took 75 minutes on
+# 10 threads in run R3); violations still open then are reported by the
+# DRC check and listed, not hidden
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # ----------------------------------------------------------------------------
 # Final
