@@ -27,6 +27,7 @@ while not iterator.at_end():
     view.set_layer_properties(iterator, layer)
     iterator.next()
 
-box = view.box()
-height = int(WIDTH * box.height() / box.width()) + 1
-view.save_image(png, WIDTH, height)
+# The picture spans the top cell's extent, with no margin
+cell_box = view.cellview(0).layout().top_cell().dbbox()
+height = int(WIDTH * cell_box.height() / cell_box.width()) + 1
+view.save_image_with_options(png, WIDTH, height, 0, 0, 0, cell_box, False)
