@@ -8,6 +8,9 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/rdoq.toml
 JOBS    ?= 8
 
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
 .PHONY: all test ci model-test cases bench lanes8 signoff-ci signoff clean
 
 all: test
@@ -39,9 +42,16 @@ lanes8:
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# Whole sign-off, both modes at every corner, on the routed database
+# Whole sign-off, both modes at every corner, on the routed database, then
+# the project's own checks and reports on the same database. Every part runs
+# even when an earlier one fails, and the target fails if any did.
+FINAL_SCRIPTS := final-checks network-report port-clock-report clock-arrival-report utilization-report
+
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(FINAL_SCRIPTS) || status=1; \
+	exit $$status
 
 include flow/flow.mk
 include tests/checks.mk
