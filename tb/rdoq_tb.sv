@@ -205,6 +205,8 @@ module rdoq_tb;
   int           version_acked;
   logic [255:0] stage_model;
   logic [7:0]   stage_known;
+  bit           scale_known [QP_COUNT];
+  bit           dequant_known [QP_COUNT];
   bit           load_model;
   bit           load_closed;
 
@@ -679,12 +681,19 @@ module rdoq_tb;
     expected_tu entry;
     rdoq_tu     tu;
     int         size;
+    int         qp_used;
     size = int'(tu_size);
     tu = new(size);
     tu.qp = int'(tu_qp);
     tu.chroma = tu_chroma;
     tu.snapshot = tu_snapshot;
     if (!snapshot_known[tu_snapshot]) fail($sformatf("bench error: TU names snapshot word %0d before it was written", tu_snapshot));
+
+    // The operand tables have no reset, so an entry never written is unknown
+    qp_used = (tu.qp > QP_MAX) ? QP_MAX : tu.qp;
+    if (!scale_known[qp_used] || !dequant_known[qp_used]) begin
+      fail($sformatf("bench error: TU names QP %0d before its SCALE and DEQUANT entries were written", tu.qp));
+    end
 
     entry = new();
     entry.number = tus_accepted;
@@ -924,8 +933,14 @@ module rdoq_tb;
     // New table version, in force from the acknowledge at the latest
     latest = versions[versions.size() - 1];
     changed = latest.copy();
-    if (write && address < SCALE_BASE + QP_COUNT) changed.scale[address - SCALE_BASE] = data[15:0];
-    if (write && address >= DEQUANT_BASE && address < DEQUANT_BASE + QP_COUNT) changed.dequant[address - DEQUANT_BASE] = data[20:0];
+    if (write && address < SCALE_BASE + QP_COUNT) begin
+      changed.scale[address - SCALE_BASE] = data[15:0];
+      scale_known[address - SCALE_BASE] = 1'b1;
+    end
+    if (write && address >= DEQUANT_BASE && address < DEQUANT_BASE + QP_COUNT) begin
+      changed.dequant[address - DEQUANT_BASE] = data[20:0];
+      dequant_known[address - DEQUANT_BASE] = 1'b1;
+    end
     if (write && address == RATE_COMMIT) begin
       if (stage_known != 8'hFF) fail("bench error: commit of a stage that is not fully known");
       changed.rate[data[5:0]] = stage_model;
@@ -1729,9 +1744,10 @@ module rdoq_tb;
     tu.coef[15] = 8;
     send(tu);
 
-    // QP above 79 acts as 79
+    // QP above 79 acts as 79. The steps keep every QP within the 7-bit
+    // tu_qp, since a wrapped value names an entry that was never written.
     foreach (qps[i]) begin
-      send(make_tu(i % 4, 80 + 15 * i, i % 2, rng.below(256), NATURAL));
+      send(make_tu(i % 4, 80 + 11 * i, i % 2, rng.below(256), NATURAL));
       send(make_tu(3 - (i % 4), 127 - i, 1, rng.below(256), UNIFORM));
     end
     wait_idle();
