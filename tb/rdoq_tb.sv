@@ -246,6 +246,7 @@ module rdoq_tb;
   longint       cycle;
   longint       last_progress;
   int           core_reset_count;
+  bit           core_initialized;
   bit           core_reset_settled;
   bit           core_release_watch;
   longint       core_release_cycle;
@@ -851,6 +852,13 @@ module rdoq_tb;
       core_reset_count = 0;
     end
     if (core_reset_count == CORE_RESET_SETTLE) flush_core();
+
+    // Power-up state is unknown until the first core reset has passed the
+    // reset tree, so the design's assertions and the level port wait for it.
+    if (core_reset_count == CORE_RESET_SETTLE && !core_initialized) begin
+      core_initialized = 1'b1;
+      $asserton(0, dut);
+    end
     core_reset_settled = !rst_n && core_reset_count >= CORE_RESET_SETTLE;
     if (core_reset_settled) begin
       if (coef_ready) fail("coef_ready high during a core reset");
@@ -884,7 +892,7 @@ module rdoq_tb;
       if (!rst_n) reset_snap_writes++;
       accept_snap_write();
     end
-    if (level_taken) begin
+    if (level_taken && core_initialized) begin
       if (!rst_n) reset_beats++;
       if (!cfg_rst_n) cfg_reset_beats++;
       if (expected.size() == 0) fail($sformatf("level beat with no TU awaiting output: %s", describe_beat(actual)));
@@ -1124,6 +1132,7 @@ module rdoq_tb;
     plan_operands();
     foreach (rate_plan[i]) rate_plan[i] = random_rate_word();
 
+    $assertoff(0, dut);
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
