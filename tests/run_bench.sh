@@ -38,6 +38,17 @@ else
         "+test=operands"
         "+test=cases +case=tests/cases/mixed.txt"
         "+test=cases +case=tests/cases/extremes.txt")
+
+  # Each run again from random initial state, as the gate-level runs start.
+  # A result that rests on a register or table entry never reset or written
+  # fails here.
+  starts=()
+  for seed in 1 2 3; do
+    for run in "${runs[@]}"; do
+      starts+=("$run +verilator+rand+reset+2 +verilator+seed+$seed")
+    done
+  done
+  runs+=("${starts[@]}")
 fi
 
 # A run passes when the last line it prints itself is BENCH PASS. Lines
