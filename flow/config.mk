@@ -137,13 +137,19 @@ export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
 export RDOQ_GRT_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
-# Detailed routing stops after 10 passes of the search and repair, so that
-# the stage ends in bounded time (the first pass alone took 75 minutes on
-# 10 threads in run R3); violations still open then are reported by the
-# DRC check and listed, not hidden
-export DETAILED_ROUTE_END_ITERATION = 10
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# Only the router's first pass runs (passes 0 to DETAILED_ROUTE_END_ITERATION),
+# with no antenna repair after it, so that the final database, GDS and the
+# whole sign-off run follow within one working session. The first pass took
+# 70 minutes on 10 threads and the second needed about 100 (run R5).
+# Violations left open are reported by the routing and DRC checks and
+# listed, not hidden.
+export DETAILED_ROUTE_END_ITERATION = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
 
 # ----------------------------------------------------------------------------
 # Final

@@ -96,7 +96,7 @@ global-route: cts
 
 route: global-route
 	$(STAGE) route --after global-route \
-	  --sections 'Routing' \
+	  --sections 'Detailed routing' \
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
