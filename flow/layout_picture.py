@@ -6,24 +6,37 @@
 
 import klayout.lay as lay
 
-WIDTH = 1600
+WIDTH = 2400
+
+# Routing layers and their colours, lower layers paler so that the upper
+# routing shows through
+COLOURS = {
+    "M2 drawing": 0xd8d8d8,
+    "M3 drawing": 0xa8c8e8,
+    "M4 drawing": 0x3070c0,
+    "M5 drawing": 0x30a050,
+    "M6 drawing": 0xe08020,
+    "M7 drawing": 0xc02040,
+}
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
 view.load_layout(gds, 0)
 view.load_layer_props(lyp)
+view.set_config("text-visible", "false")
 view.max_hier()
-view.zoom_fit()
 
-# Drawn metal from M2 to M7 only, so that the routing shows
-shown = {"M2 drawing", "M3 drawing", "M4 drawing", "M5 drawing", "M6 drawing", "M7 drawing"}
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
-    visible = " ".join(layer.name.split()[3:]) in shown
-    layer.visible = visible
+    name = " ".join(layer.name.split()[3:])
+    layer.visible = name in COLOURS
+    if layer.visible:
+        layer.fill_color = COLOURS[name]
+        layer.frame_color = COLOURS[name]
+        layer.dither_pattern = 0
+        layer.transparent = False
     view.set_layer_properties(iterator, layer)
     iterator.next()
 
