@@ -9,8 +9,8 @@ parasitics, and hold is at FF. From C5 on, clocks are propagated through
 the built tree, and the R rows use global-route parasitics (the figures
 after the stage's repair). Every figure that
 depends on an SRAM path rests on the typical-only macro views, so it is an
-estimate. No run has finished detailed routing; R3's first pass is the
-only DRC count so far (see its record).
+estimate. R5f is R5's final database timed by the whole sign-off run with
+its own extraction; its detailed route ran the router's first pass only.
 
 .. table:: Runs
 
@@ -36,6 +36,8 @@ only DRC count so far (see its record).
    R3    route        4      -175.4      -22.4       +10.0       0         (6)    n/a         route_r2.rst
    C8    tree         4      -159.1      n/a         +7.2        n/a       n/a    n/a         route_r2.rst
    R4    route        4      n/a         n/a         n/a         0 (7)     n/a    n/a         route_r2.rst
+   R5    route        4      -162.8      -21.2       +10.0       0         n/a    n/a         route_r5.rst
+   R5f   final        4      -122.8      -9.27       -7.1        0         (8)    20,550      route_r5.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -48,7 +50,9 @@ where 1.0 is full.
 (5) Detailed routing started and was cut off with its session.
 (6) See the record.
 (7) First global route only, before repair; the stage was stopped there.
+(8) 34,763 violations after the router's first pass; sign-off's routing
+check counts 2,624 shorts and 19,503 rule violations, and no open net.
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
-standard cells with taps (P rows). P1r is P1 again from its global
+standard cells with taps (P rows), or of the final standard cells (R5f). P1r is P1 again from its global
 placement, with the setup repair at placement added.
