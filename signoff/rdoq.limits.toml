@@ -106,3 +106,16 @@ min = 0
 figure = "tu32_latency_margin_cycles"
 value = "1024 / bench_lanes + 32 - bench_tu32_latency_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: die 516.024 x 104.760 um, from the frozen
+# scan netlist at 46% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 54058.2
+max = 54059.2
+
+[[goal]]
+figure = "die_width_um"
+min = 516.01
+max = 516.04
