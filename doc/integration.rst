@@ -2,89 +2,251 @@
 RDOQ quantizer: integration notes
 =====================================
 
-1. Placement in the encoder
-===========================
+1. Block in the encoder
+=======================
 
-The block is a 5:1 strip between the forward transform, which abuts its
-south edge, and the entropy coder, which abuts its north edge. The chip
-carries two copies, one per encoder pipeline. Each copy is the same GDS and
-LEF, and is placed in R0 or MX only, so that the coefficient port stays on the
-transform's side.
+``rdoq`` is one flat hard block, a 5:1 strip of 516.024 um by 104.760 um
+that sits between the forward transform, which abuts its south edge, and
+the entropy coder, which abuts its north edge. The chip carries two copies,
+one per encoder pipeline, from the same GDS and LEF. A copy is placed in R0
+or MY, so that the coefficient port stays on the transform's side. MY swaps
+the west and east edges, so the register port and the scan inputs then face
+east.
 
-.. table:: Pin sides
+The block's signal wires lie on M1 to M7, and its supply pins are its M7
+straps. M8 and M9 carry no shape of the block and are left to the top for
+its power grid. The top must not place wires on M7 or below over the block.
 
-   ==========================================  ==========  ===========================
-   Interface                                   Edge        Neighbour
-   ==========================================  ==========  ===========================
-   ``coef_*``, ``tu_*``, ``clk``, ``rst_n``    South       Forward transform
-   ``lvl_*``, ``snap_*``                       North       Entropy coder
-   ``reg_*``, ``cfg_clk``, ``cfg_rst_n``       West        Configuration bus
-   ``scan_in``, ``scan_en``, ``test_mode``     West        Test controller
-   ``scan_out``                                East        Test controller
-   ==========================================  ==========  ===========================
+The block has not yet signed off. Figures named after run R5 come from its
+first routed database and will be renewed from the final database and its
+clock tree.
 
-2. Clocks and resets
-====================
+2. Pins
+=======
 
-``clk`` (1.0 GHz) and ``cfg_clk`` (250 MHz) are asynchronous. The port
-budgets of the interface count from the mean clock arrival at the block's
-registers, so the top balances its own registers to that arrival. Both resets
-may be asserted and released at any time, and each resets its own domain only
-(interface section 6). The reset pins feed only two-flop synchronizers.
+Every signal pin is a 0.024 um by 0.084 um bar at the die edge, on M5 on the
+long edges and on M4 on the short edges. The spans below are those of run
+R5, measured from the die's south-west corner, and the placement stage
+keeps each group within its edge's region.
 
-3. Host programming
+.. table:: Pin groups (run R5)
+
+   ==================================================================  =====  =====  ======================  =================
+   Pins                                                                Edge   Layer  Span (um)               Neighbour
+   ==================================================================  =====  =====  ======================  =================
+   ``clk``                                                             South  M5     x = 166.188             Forward transform
+   ``tu_qp``                                                           South  M5     x = 165.516 to 166.092  Forward transform
+   ``coef_*``, ``tu_size``, ``tu_chroma``, ``tu_snapshot``, ``rst_n``  South  M5     x = 336.204 to 350.412  Forward transform
+   ``lvl_*``                                                           North  M5     x = 295.596 to 309.324  Entropy coder
+   ``snap_*``                                                          North  M5     x = 402.060 to 409.068  Entropy coder
+   ``reg_*``, ``cfg_clk``, ``cfg_rst_n``, ``test_mode``                West   M4     y = 74.988 to 90.828    Configuration bus
+   ``scan_in``, ``scan_en``                                            West   M4     y = 102.060 to 103.596  Test controller
+   ``scan_out``                                                        East   M4     y = 57.324 to 98.124    Test controller
+   ==================================================================  =====  =====  ======================  =================
+
+3. Port budgets
+===============
+
+Each budget is the share of the clock period that the top takes outside the
+block, counted from the mean clock arrival at the block's registers (section
+4). An input budget is the latest arrival of the input at the pin after that
+edge, and an output budget is the time that the top needs after the pin
+before its next edge. The block's side is timed with a
+``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. The
+minimum delay is 0 ps on every port, so an input may change at the edge but
+not before it, and an output does not change before the edge. The budgets
+are listed below.
+
+.. table:: Port budgets, functional mode
+
+   =====================================  ========  ===========  ============
+   Ports                                  Clock     Input (ps)   Output (ps)
+   =====================================  ========  ===========  ============
+   ``coef_*``, ``tu_*``                   clk       400          500
+   ``snap_*``                             clk       450          500
+   ``lvl_*``                              clk       450          450
+   ``scan_in[0:14]``, ``scan_out[0:14]``  clk       400          450
+   ``scan_en``, ``test_mode``             clk       400
+   ``reg_*``                              cfg_clk   1,800        1,800
+   ``scan_in[15]``, ``scan_out[15]``      cfg_clk   400          450
+   =====================================  ========  ===========  ============
+
+In scan shift both clock ports carry the 100 MHz shift clock, and every
+port has a budget of 3.0 ns. The reset pins are asynchronous and have no
+budget (section 5).
+
+4. Clocks
+=========
+
+``clk`` (1.0 GHz) and ``cfg_clk`` (250 MHz) are asynchronous. They cross
+only inside the block, through its register handshake, so the top needs no
+relation between them. The block's own tree takes each clock from its pin to
+the registers. The top balances its registers at the block's ports to the
+block's mean arrival, that is, it treats each clock pin as a sink with the
+latency below. The hand-off timing models include this latency in their
+arcs.
+
+The figures below come from run R5 with the flow's extraction (``make
+port-clock-report``). The port registers' spread is the range of their
+arrival around the mean, on the functional ports and with the scan ports
+added. They will be renewed from the final tree.
+
+.. table:: Clock latency at the pins (run R5, to be renewed)
+
+   ========  ======  =================  ======================  ======================
+   Clock     Corner  Mean arrival (ps)  Port registers (ps)     With scan ports (ps)
+   ========  ======  =================  ======================  ======================
+   clk       SS      536.3              -31.2 to +36.9          -48.4 to +43.7
+   clk       FF      323.3              -14.8 to +26.3          -20.9 to +33.7
+   cfg_clk   SS      72.3               -1.5 to +2.4            -1.5 to +2.4
+   cfg_clk   FF      41.5               -1.2 to +2.3            -1.2 to +2.3
+   ========  ======  =================  ======================  ======================
+
+Every port path reaches flops only, and no SRAM, so none of these figures
+rests on an SRAM view.
+
+5. Resets
+=========
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration
+domain. Both are active low, and the top may assert and release either at
+any time, with no relation to any clock. Each pin feeds only a two-flop
+synchronizer, whose output passes a two-level registered tree before it
+acts, so a reset takes effect at the fourth rising edge of its clock after
+the pin falls and ends at the fourth edge after it rises. The first cycle
+after a reset ends is an ordinary cycle. What each reset does on its own is
+given below (block specification, section 4, and interface, section 6).
+
+.. table:: Effect of each reset alone
+
+   ======================  ============================================================
+   Reset                   Effect
+   ======================  ============================================================
+   Core (``rst_n``)        Every TU in the block is dropped, including beats not yet
+                           taken at the output. ``coef_ready``, ``snap_ready`` and
+                           ``lvl_valid`` are low for the whole reset. RATE_LOAD is
+                           cleared. A register access that reaches the core during the
+                           reset waits, and is performed and acknowledged once after
+                           it. The next coefficient beat must be the first beat of a
+                           TU.
+   Config (``cfg_rst_n``)  ``reg_ack`` is low for the whole reset. An access cut by the
+                           reset may or may not have taken effect and is never
+                           acknowledged. Core traffic goes on unchanged.
+   ======================  ============================================================
+
+Neither reset clears the operand tables, the rate tables or the snapshot
+bank. Their contents are unknown after power-up, so the host must load them
+before the first TU (section 7).
+
+6. Power
+========
+
+The block's supply pins are its M7 straps, which run north to south, one
+VDD and one VSS strap in every 10.8 um, 0.544 um wide. The top must run its
+M8 straps east to west across the block at the pitch below, measured from
+the die's south edge, and join each of them to every M7 strap of the same
+net that it crosses.
+
+.. table:: Top-level M8 straps over the block
+
+   ======  ================  ==========
+   Net     First strap (um)  Pitch (um)
+   ======  ================  ==========
+   VDD     5.4               21.6
+   VSS     16.2              21.6
+   ======  ================  ==========
+
+Each crossing is a feed point of the block's drop analysis. The 48 M7 straps
+of each net meet five M8 straps of that net, which gives 240 feed points per
+net and 480 in all (``signoff/rdoq.sources.toml``, written by
+``scripts/feed_points.py`` from the floorplan database).
+
+The static drop of the block and that of the top add, and 3% per rail is
+allowed in all (block specification, section 5). The block is held to 1.5%
+from its M7 pins, with the SRAM powers that its drop analysis takes (2.0 mW
+per coefficient bank, 2.5 mW for the snapshot bank and 1.5 mW per rate
+table). The top keeps its own path, from the bumps through its M9 and M8 to
+the block's M7 pins, within the other 1.5%. In run R5 the block's own drop was 2.54% on VSS and 2.20% on
+VDD, worst at the coefficient bank ``u_bank_b1``, so the block does not yet
+meet its share. The SRAM part of that drop rests on the given macro powers,
+not on a model of the macros, and is an estimate.
+
+7. Host programming
 ===================
 
-After power-up the host loads SCALE and DEQUANT for every QP it uses and the
-rate table of the slice, and the entropy coder writes every snapshot word
-that a TU will name. Tables keep their contents over both resets. Once per
-slice the host reloads the rate tables with RATE_LOAD = 1, one RATE_COMMIT per
-changed word, and RATE_LOAD = 0. During the load the coefficient input is
-closed at a TU boundary, so the transform must tolerate a pause of one TU's
-drain plus the commits.
+After power-up the host loads SCALE and DEQUANT for every QP that it uses
+and the rate table of the slice, and the entropy coder writes every snapshot
+word that a TU will name. Once per slice the host reloads the rate tables
+with RATE_LOAD = 1, one RATE_COMMIT per changed word, and RATE_LOAD = 0.
+During the load the coefficient input is closed at a TU boundary, so the
+transform must tolerate a pause of one TU's drain plus the commits.
 
-4. Entropy coder
+8. Entropy coder
 ================
 
 The entropy coder receives levels in reverse scan order, two beats per
 group. It must treat a group as coded only when its own flag is set, the TU
-is coded and the group lies at or before the group of ``lvl_last_pos``, and it
-must discard every other level. It writes each snapshot word as 32 two-bit
-starting states, one per kind of group (block specification, section 2.7).
+is coded and the group lies at or before the group of ``lvl_last_pos``, and
+it must discard every other level. It writes each snapshot word as 32
+two-bit starting states, one per kind of group (block specification,
+section 2.7).
 
-5. Power
-========
+9. Network register stages
+==========================
 
-The block's supply pins are its M7 straps. The top's M8 straps land on them,
-and the drops of the block and the top add. The requirements allow 3% per
-rail in all. The block is held to 1.5% from its M7 pins, with the macro
-powers of the requirements, and the top keeps its own path from the bumps to
-the M7 pins within the other 1.5%.
+The network carries lane results in two register stages: the result
+register of each lane (``g_lane[i].u_lane/result``) and the four thread
+buffers at the center (``u_network/g_buffer[b]``). ``make network-report``
+gives, for each stage, the longest routed net into and out of its registers
+and the worst setup and hold slack through them at SS and FF. The nets are
+those of the registers' D and Q pins, and the slack of the input side covers
+the D, SI and SE pins. A register stage added to the
+network later, as a generate block of ``u_network``, is found and reported
+without a change to the script.
 
-The block's M7 straps run north to south, one VDD and one VSS strap in every
-10.8 um, 0.544 um wide. The top must run its M8 straps east to west across
-the block at the pitch below, measured from the die's south edge, and join
-them to every M7 strap of the same net that they cross.
+Each corner is timed in an OpenROAD session of its own, which loads only
+that corner's Liberty, with the functional constraints and sign-off's
+extraction of the same corner (``build/signoff/rdoq/parasitics/SS.spef`` and
+``FF.spef``). The make variables ``ODB``, ``NETWORK_SPEF_SS`` and
+``NETWORK_SPEF_FF`` select another database and its extraction. The report
+fails when a SPEF is not given or not found, when the database has no
+routing, when a stage matches no register, when a stage's net carries no
+extracted parasitics, and when a stage or a section of the figures is
+missing at either corner. ``make network-report-fails`` shows each of these
+failures.
 
-.. list-table:: Top-level M8 straps over the block
-   :header-rows: 1
+The table below is run R5, timed on its final database with the extraction
+of R5's sign-off run. Lengths are in um and slack in ps, the worse of each
+stage's input and output side.
 
-   * - Net
-     - First strap (um)
-     - Pitch (um)
-   * - VDD
-     - 5.4
-     - 21.6
-   * - VSS
-     - 16.2
-     - 21.6
+.. table:: Network stages (run R5, to be renewed)
 
-Sign-off feeds the block's drop analysis at these crossings, one feed point
-at each (``signoff/rdoq.sources.toml``, written by
-``scripts/feed_points.py`` from the floorplan database).
+   ===============  =========  =======  ========  ========  =======  ========  =======
+   Stage            Registers  In (um)  Out (um)  Setup SS  Hold SS  Setup FF  Hold FF
+   ===============  =========  =======  ========  ========  =======  ========  =======
+   lane 0 result    84         24.2     61.6      -14.1     20.4     430.9     -5.5
+   lane 1 result    84         17.7     72.1      -6.3      13.1     420.0     1.2
+   lane 2 result    84         33.8     69.4      1.3       18.4     438.2     3.7
+   lane 3 result    84         55.5     70.6      -13.3     19.1     407.2     1.0
+   thread buffer 0  1354       162.7    41.3      187.4     19.1     548.2     -5.5
+   thread buffer 1  1354       162.7    42.8      190.6     25.8     568.7     -5.8
+   thread buffer 2  1354       162.7    41.5      192.1     25.9     559.0     -7.1
+   thread buffer 3  1354       162.7    42.5      173.0     13.1     552.5     0.1
+   ===============  =========  =======  ========  ========  =======  ========  =======
 
-6. Hand-off views
-=================
+The worst stage, lane 0's result register at -14.1 ps of setup at SS, is
+limited by the lane's own squarer and not by the network's wires. Its path
+from the lane's error register takes about 950 ps from clock to D on nets of
+at most 24.2 um, and its capture branch arrives 67 ps before the launching
+one, while the transport from the lane result registers to the thread
+buffers keeps at least 466 ps. The 162.7 um net into every thread buffer is
+one buffered lane result bit that four slots of each buffer take. At FF the
+thread buffers miss hold by up to 7.1 ps, on a scan input fed from engine 0
+and on the transport from lane 0, whose thread buffer branch arrives 63 ps
+after the lane's.
+
+10. Hand-off views
+==================
 
 The views for the top are written by ``make handoff`` from the final
 database of the flow (``6_final.odb`` with its extraction, netlist and GDS)
@@ -106,14 +268,11 @@ into ``build/handoff``. The files are listed below.
 Each timing model is written in an OpenROAD session that loads the Liberty of
 its own corner only, because with both corners loaded the fast model takes
 the slow clock-to-output delays. The models are written from a copy of the
-functional constraints without ``set_driving_cell``, made at run time, so
-that the top times its own drivers against them. Clocks are propagated
-through the built tree, so the models' clock-to-output and setup arcs include
-the block's insertion delay. ``scan_en`` and ``test_mode`` are held at 0 in
+functional constraints without ``set_driving_cell``, so that the top times
+its own drivers against them. ``scan_en`` and ``test_mode`` are held at 0 in
 the functional mode, so the models have no arcs on them.
 
-The block is one flat level, with no hardened partition inside it, so
-there is no hierarchy whose flat timing could differ from its views: the
+The block is one flat level with no hardened partition inside it, so the
 models are checked against the block's own timing only. The top's flat
 timing across its own hierarchy is the top's task.
 
@@ -123,108 +282,18 @@ written out again with ``write_sdc``. Each port delay then names the
 register that stands nearest the layout's mean clock arrival as its
 reference pin, and the top needs no helper script to read them.
 
-The SRAMs have typical views only, which both models use with a derate of
-10%. Every figure of a model that passes through an SRAM is therefore an
-estimate.
+11. Estimates
+=============
 
-7. Network register stages
-==========================
+The SRAMs have typical views only, which both corners take with a derate of
+10%. The following figures pass through an SRAM or its power and are
+therefore estimates:
 
-The network carries lane results in two register stages: the result register
-of each lane (``g_lane[i].u_lane/result``) and the four thread buffers at the
-center (``u_network/g_buffer[b]``, slots and group fields).
-``make network-report`` gives, for each stage, the longest net into and out of
-its registers and the worst setup and hold slack through them at SS and FF.
-Each corner is timed in its own session with the functional constraints. The
-database, SPEF and SDC are the make variables ``ODB``, ``SPEF`` and ``SDC``,
-by default the final database, its extraction and the functional SDC. Net
-lengths are routed lengths, and the report fails on a database without
-routing, on a stage that matches no register, and on a slack that cannot be
-read. With ``SPEF`` empty the parasitics are estimated, and
-``LENGTH=placement`` takes half-perimeter lengths on a database that is not
-yet routed.
+* any arc of the hand-off timing models whose path passes through an SRAM,
+* the block's slack on paths into and out of the coefficient banks, the
+  rate tables and the snapshot bank,
+* the SRAM part of the static drop (section 6).
 
-The table below comes from the clock-tree database (``4_cts.odb``) of the
-flow at commit ``bce5e18``, with placement parasitics (clock wires on M5),
-propagated clocks and half-perimeter lengths, since that run had not yet
-routed. Slack is in ps and lengths in um. Routed lengths and extracted slack
-replace these figures once the final database exists.
-
-.. table:: Network stages after the clock tree (estimates)
-
-   ===============  =========  =======  ========  ========  =======  ========  =======
-   Stage            Registers  In (um)  Out (um)  Setup SS  Hold SS  Setup FF  Hold FF
-   ===============  =========  =======  ========  ========  =======  ========  =======
-   lane 0 result    84         11.5     63.5      42.9      32.1     454.0     12.0
-   lane 1 result    84         25.2     75.4      -18.3     27.2     427.7     10.1
-   lane 2 result    84         22.4     84.8      -40.7     36.9     399.7     10.2
-   lane 3 result    84         93.3     99.8      -27.6     35.4     402.7     10.3
-   thread buffer 0  1354       142.8    48.1      199.6     21.7     565.9     10.0
-   thread buffer 1  1354       142.8    42.8      149.0     25.8     541.5     10.1
-   thread buffer 2  1354       142.8    46.9      184.2     30.5     565.5     10.1
-   thread buffer 3  1354       142.8    98.4      120.4     22.2     535.1     10.0
-   ===============  =========  =======  ========  ========  =======  ========  =======
-
-The lane result registers drive the long wires from a lane to the center. The
-longest net into the thread buffers (142.8 um) is a buffered copy of one lane
-result bit (``lane_result[179]``), which four slots of every buffer take.
-Setup at SS misses by up to 40.7 ps at the lane result registers of lanes 1
-to 3, on their input side (the squarers). The transport from the lane result
-registers to the thread buffers keeps at least 447 ps of setup slack at SS.
-
-8. Clock arrival at port registers
-==================================
-
-``make port-clock-report`` lists, for each port group and direction, the
-registers that the ports' paths reach, with their clock insertion delay and
-its offset from the mean arrival of that clock at all of its flops. The mean
-is the one that the port budgets count from (section 2). Each corner is
-timed in its own session. The report gives figures only, and fails when no
-clock tree is built or a file is missing. The window that these offsets must
-keep is judged by sign-off.
-
-The tables below come from the same clock-tree database, with placement
-parasitics. Times are in ps. Every port path reaches flops only, and no SRAM.
-
-.. table:: Port registers at SS
-
-   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
-   Ports        Clock    Kind  Registers  Insertion min  Insertion max  Clock mean  Min - mean  Max - mean  Skew
-   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
-   coef input   clk      flop  183        610.2          633.4          611.9       -1.7        +21.5       21.5
-   coef output  clk      flop  1          625.5          625.5          611.9       +13.6       +13.6       13.6
-   tu input     clk      flop  32         610.4          633.4          611.9       -1.4        +21.5       21.5
-   snap input   clk      flop  74         595.6          625.3          611.9       -16.3       +13.4       16.3
-   snap output  clk      flop  1          625.3          625.3          611.9       +13.4       +13.4       13.4
-   lvl input    clk      flop  151        598.0          605.3          611.9       -13.8       -6.5        13.8
-   lvl output   clk      flop  143        598.0          605.3          611.9       -13.8       -6.5        13.8
-   reg input    cfg_clk  flop  52         71.4           73.0           72.2        -0.8        +0.8        0.8
-   reg output   cfg_clk  flop  33         71.7           72.7           72.2        -0.5        +0.6        0.6
-   scan input   clk      flop  15         594.6          630.5          611.9       -17.3       +18.6       18.6
-   scan input   cfg_clk  flop  1          72.7           72.7           72.2        +0.6        +0.6        0.6
-   scan output  clk      flop  15         585.2          645.0          611.9       -26.7       +33.1       33.1
-   scan output  cfg_clk  flop  1          71.8           71.8           72.2        -0.3        -0.3        0.3
-   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
-
-.. table:: Port registers at FF
-
-   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
-   Ports        Clock    Kind  Registers  Insertion min  Insertion max  Clock mean  Min - mean  Max - mean  Skew
-   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
-   coef input   clk      flop  183        351.7          373.2          355.2       -3.5        +17.9       17.9
-   coef output  clk      flop  1          369.2          369.2          355.2       +14.0       +14.0       14.0
-   tu input     clk      flop  32         352.9          373.2          355.2       -2.3        +17.9       17.9
-   snap input   clk      flop  74         343.1          361.6          355.2       -12.1       +6.4        12.1
-   snap output  clk      flop  1          361.6          361.6          355.2       +6.4        +6.4        6.4
-   lvl input    clk      flop  151        341.3          349.3          355.2       -13.9       -5.9        13.9
-   lvl output   clk      flop  143        341.3          349.3          355.2       -13.9       -5.9        13.9
-   reg input    cfg_clk  flop  52         40.3           41.6           41.0        -0.6        +0.6        0.6
-   reg output   cfg_clk  flop  33         40.6           41.3           41.0        -0.3        +0.4        0.4
-   scan input   clk      flop  15         346.4          368.8          355.2       -8.8        +13.5       13.5
-   scan input   cfg_clk  flop  1          41.3           41.3           41.0        +0.4        +0.4        0.4
-   scan output  clk      flop  15         341.3          385.1          355.2       -13.9       +29.9       29.9
-   scan output  cfg_clk  flop  1          40.7           40.7           41.0        -0.3        -0.3        0.3
-   ===========  =======  ====  =========  =============  =============  ==========  ==========  ==========  ====
-
-``make utilization-report`` gives the area of standard cells, taps, fill and
-macros over the core, and refuses a database whose cells are not placed.
+The port paths behind the figures of section 4 reach flops only. The worst
+network paths named in section 9 were read from their timing reports and
+start and end at flops. The other network paths were not read one by one.

@@ -13,45 +13,45 @@ an input of the same clock in the same cycle. The budgets count from the mean cl
 
 .. table:: Ports
 
-   ====================  =====  ===  ===========  ===========================================
-   Port                  Width  Dir  Budget (ps)  Function
-   ====================  =====  ===  ===========  ===========================================
-   ``clk``               1      in               Core clock, 1.0 GHz
-   ``rst_n``             1      in               Core reset, active low, asynchronous at pin
-   ``cfg_clk``           1      in               Configuration clock, 250 MHz
-   ``cfg_rst_n``         1      in               Configuration reset, active low
-   ``coef_valid``        1      in   400          Coefficient beat offered
-   ``coef_ready``        1      out  500          Coefficient beat taken
-   ``coef_data``         128    in   400          Eight coefficients, 16-bit two's complement
-   ``coef_first``        1      in   400          First beat of a TU, header valid
-   ``tu_size``           2      in   400          0 = 4x4, 1 = 8x8, 2 = 16x16, 3 = 32x32
-   ``tu_qp``             7      in   400          QP, values above 79 act as 79
-   ``tu_chroma``         1      in   400          1 for a chroma TU
-   ``tu_snapshot``       8      in   400          Snapshot word of the TU
-   ``lvl_valid``         1      out  450          Level beat offered
-   ``lvl_ready``         1      in   450          Level beat taken
-   ``lvl_data``          96     out  450          Eight signed 12-bit levels
-   ``lvl_group_end``     1      out  450          Second beat of a group
-   ``lvl_group_coded``   1      out  450          Own flag of the group, on its second beat
-   ``lvl_tu_end``        1      out  450          Last beat of the TU
-   ``lvl_tu_coded``      1      out  450          TU has a last group, on its last beat
-   ``lvl_last_pos``      10     out  450          Last position, on the TU's last beat
-   ``lvl_cost``          32     out  450          TU cost, saturated, on the TU's last beat
-   ``snap_valid``        1      in   450          Snapshot write offered
-   ``snap_ready``        1      out  500          Snapshot write taken
-   ``snap_addr``         8      in   450          Snapshot word address
-   ``snap_data``         64     in   450          Snapshot word
-   ``reg_req``           1      in   1800         Register request, four-phase
-   ``reg_write``         1      in   1800         1 for a write
-   ``reg_addr``          12     in   1800         Word address
-   ``reg_wdata``         32     in   1800         Write data
-   ``reg_ack``           1      out  1800         Acknowledge
-   ``reg_rdata``         32     out  1800         Read data, valid while ``reg_ack`` is high
-   ``scan_en``           1      in               Scan shift enable, 0 in functional mode
-   ``test_mode``         1      in               Test mode, 0 in functional mode
-   ``scan_in``           16     in               Scan chain inputs
-   ``scan_out``          16     out              Scan chain outputs
-   ====================  =====  ===  ===========  ===========================================
+   ===================  =====  ===  ===========  ===========================================
+   Port                 Width  Dir  Budget (ps)  Function
+   ===================  =====  ===  ===========  ===========================================
+   ``clk``              1      in                Core clock, 1.0 GHz
+   ``rst_n``            1      in                Core reset, active low, asynchronous at pin
+   ``cfg_clk``          1      in                Configuration clock, 250 MHz
+   ``cfg_rst_n``        1      in                Configuration reset, active low
+   ``coef_valid``       1      in   400          Coefficient beat offered
+   ``coef_ready``       1      out  500          Coefficient beat taken
+   ``coef_data``        128    in   400          Eight coefficients, 16-bit two's complement
+   ``coef_first``       1      in   400          First beat of a TU, header valid
+   ``tu_size``          2      in   400          0 = 4x4, 1 = 8x8, 2 = 16x16, 3 = 32x32
+   ``tu_qp``            7      in   400          QP, values above 79 act as 79
+   ``tu_chroma``        1      in   400          1 for a chroma TU
+   ``tu_snapshot``      8      in   400          Snapshot word of the TU
+   ``lvl_valid``        1      out  450          Level beat offered
+   ``lvl_ready``        1      in   450          Level beat taken
+   ``lvl_data``         96     out  450          Eight signed 12-bit levels
+   ``lvl_group_end``    1      out  450          Second beat of a group
+   ``lvl_group_coded``  1      out  450          Own flag of the group, on its second beat
+   ``lvl_tu_end``       1      out  450          Last beat of the TU
+   ``lvl_tu_coded``     1      out  450          TU has a last group, on its last beat
+   ``lvl_last_pos``     10     out  450          Last position, on the TU's last beat
+   ``lvl_cost``         32     out  450          TU cost, saturated, on the TU's last beat
+   ``snap_valid``       1      in   450          Snapshot write offered
+   ``snap_ready``       1      out  500          Snapshot write taken
+   ``snap_addr``        8      in   450          Snapshot word address
+   ``snap_data``        64     in   450          Snapshot word
+   ``reg_req``          1      in   1800         Register request, four-phase
+   ``reg_write``        1      in   1800         1 for a write
+   ``reg_addr``         12     in   1800         Word address
+   ``reg_wdata``        32     in   1800         Write data
+   ``reg_ack``          1      out  1800         Acknowledge
+   ``reg_rdata``        32     out  1800         Read data, valid while ``reg_ack`` is high
+   ``scan_en``          1      in                Scan shift enable, 0 in functional mode
+   ``test_mode``        1      in                Test mode, 0 in functional mode
+   ``scan_in``          16     in                Scan chain inputs
+   ``scan_out``         16     out               Scan chain outputs
+   ===================  =====  ===  ===========  ===========================================
 
 2. Coefficient input
 ====================
@@ -83,16 +83,16 @@ and 0 when the level is 0.
 
 .. table:: Flags on a level beat
 
-   ====================  ========================================================
-   Signal                Value
-   ====================  ========================================================
-   ``lvl_group_end``     1 on the second beat of every group, else 0
-   ``lvl_group_coded``   The group's own flag on its second beat, else 0
-   ``lvl_tu_end``        1 on the second beat of group 0, the TU's last beat
-   ``lvl_tu_coded``      1 if the TU has a last group, on the last beat, else 0
-   ``lvl_last_pos``      Last scan position on the last beat (0 if not coded), else 0
-   ``lvl_cost``          TU cost on the last beat, else 0
-   ====================  ========================================================
+   ===================  ============================================================
+   Signal               Value
+   ===================  ============================================================
+   ``lvl_group_end``    1 on the second beat of every group, else 0
+   ``lvl_group_coded``  The group's own flag on its second beat, else 0
+   ``lvl_tu_end``       1 on the second beat of group 0, the TU's last beat
+   ``lvl_tu_coded``     1 if the TU has a last group, on the last beat, else 0
+   ``lvl_last_pos``     Last scan position on the last beat (0 if not coded), else 0
+   ``lvl_cost``         TU cost on the last beat, else 0
+   ===================  ============================================================
 
 A group is coded when its own flag is set, the TU is coded and the group's
 index is at most that of the group holding ``lvl_last_pos``. Levels beyond the
@@ -121,14 +121,14 @@ lanes, and that run fails when a TU takes any other count.
 
 .. table:: Latency of an isolated TU, idle block, lvl_ready high (cycles)
 
-   =======  ===========  ===========
-   TU       4 lanes      8 lanes
-   =======  ===========  ===========
-   4x4      32 or 33     31 or 32
-   8x8      44 or 45     38
-   16x16    92 or 93     62
-   32x32    284 or 285   158
-   =======  ===========  ===========
+   =====  ==========  ========
+   TU     4 lanes     8 lanes
+   =====  ==========  ========
+   4x4    32 or 33    31 or 32
+   8x8    44 or 45    38
+   16x16  92 or 93    62
+   32x32  284 or 285  158
+   =====  ==========  ========
 
 4. Snapshot writes
 ==================
@@ -186,16 +186,16 @@ a write to it has no effect. Bits not listed read as 0.
 
 .. table:: Registers
 
-   ===============  ===========  ======  =====================================================
-   Address          Name         Access  Contents
-   ===============  ===========  ======  =====================================================
-   0x000 to 0x04F   SCALE[qp]    RW      [15:0] forward scale S of QP qp
-   0x080 to 0x0CF   DEQUANT[qp]  RW      [15:0] inverse scale D, [20:16] inverse shift E
-   0x100 to 0x107   RATE_STAGE   RW      Bits 32j+31:32j of the staged 256-bit rate word
-   0x108            RATE_COMMIT  W       [5:0] table address. Writes the staged word
-   0x109            RATE_FETCH   W       [5:0] table address. Reads the word into the stage
-   0x10A            RATE_LOAD    RW      [0] LOAD, holds the input closed for a table load
-   ===============  ===========  ======  =====================================================
+   ==============  ===========  ======  ==================================================
+   Address         Name         Access  Contents
+   ==============  ===========  ======  ==================================================
+   0x000 to 0x04F  SCALE[qp]    RW      [15:0] forward scale S of QP qp
+   0x080 to 0x0CF  DEQUANT[qp]  RW      [15:0] inverse scale D, [20:16] inverse shift E
+   0x100 to 0x107  RATE_STAGE   RW      Bits 32j+31:32j of the staged 256-bit rate word
+   0x108           RATE_COMMIT  W       [5:0] table address. Writes the staged word
+   0x109           RATE_FETCH   W       [5:0] table address. Reads the word into the stage
+   0x10A           RATE_LOAD    RW      [0] LOAD, holds the input closed for a table load
+   ==============  ===========  ======  ==================================================
 
 The operand tables, the stage and the rate tables have no reset. They keep
 their values over both resets and are unknown after power-up. RATE_LOAD is

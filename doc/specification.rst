@@ -19,9 +19,10 @@ its south edge and the entropy coder on its north edge.
 
 The build parameter ``LANES`` sets the number of quantize lanes, 4 or 8, the
 two values that split a bank word evenly. It is set by the macro
-``RDOQ_LANES`` and is 4 in this design, the value that came nearest the
-planned 52,000 cells at the first synthesis (``runs/``). The RTL also builds
-and passes its testbench at 8 lanes. One 32x32 TU takes 1024/LANES + 32
+``RDOQ_LANES`` and is 4 in this design, the value that came nearer the
+first estimate of about 52,000 cells at the first synthesis (runs S1 and
+S2). Section 3.7 gives the size as synthesized. The RTL also builds and
+passes its testbench at 8 lanes. One 32x32 TU takes 1024/LANES + 32
 cycles at most, 288 at 4 lanes.
 
 2. Algorithm
@@ -71,15 +72,15 @@ first beat.
 
 .. table:: Per-TU operands
 
-   ==========  ======  =====================================================
-   Operand     Bits    Value
-   ==========  ======  =====================================================
-   S           16      ``SCALE[qp]`` forward scale
-   D           16      ``DEQUANT[qp]`` bits 15:0, inverse scale
-   E           5       ``DEQUANT[qp]`` bits 20:16, inverse shift
-   sh          5       22 - log2(N), the forward shift (20, 19, 18, 17)
-   e           6       E + log2(N) - 2, the effective inverse shift
-   ==========  ======  =====================================================
+   =======  ====  ================================================
+   Operand  Bits  Value
+   =======  ====  ================================================
+   S        16    ``SCALE[qp]`` forward scale
+   D        16    ``DEQUANT[qp]`` bits 15:0, inverse scale
+   E        5     ``DEQUANT[qp]`` bits 20:16, inverse shift
+   sh       5     22 - log2(N), the forward shift (20, 19, 18, 17)
+   e        6     E + log2(N) - 2, the effective inverse shift
+   =======  ====  ================================================
 
 With a = \|c\| (so a = 32768 for c = -32768):
 
@@ -116,17 +117,17 @@ weighted by the slice lambda. Their meaning is given below.
 
 .. table:: Rate word entries
 
-   =========================  ===============================================
-   Entry                      Rate of
-   =========================  ===============================================
-   R[4q + 0], q = 0..3        level 0 in state q
-   R[4q + 1], q = 0..3        level 1 in state q
-   R[4q + 2], q = 0..3        base of a level of 2 or more in state q
-   R[3]                       one escape bit of a level of 2 or more
-   R[7]                       the group's coded flag set
-   R[11]                      the group's coded flag clear
-   R[15]                      the last position lying in this group
-   =========================  ===============================================
+   ===================  =======================================
+   Entry                Rate of
+   ===================  =======================================
+   R[4q + 0], q = 0..3  level 0 in state q
+   R[4q + 1], q = 0..3  level 1 in state q
+   R[4q + 2], q = 0..3  base of a level of 2 or more in state q
+   R[3]                 one escape bit of a level of 2 or more
+   R[7]                 the group's coded flag set
+   R[11]                the group's coded flag clear
+   R[15]                the last position lying in this group
+   ===================  =======================================
 
 The state q (0 to 3) is carried from position to position in processing
 order and starts each group from the TU's snapshot (section 2.7). After a
@@ -134,13 +135,13 @@ position chooses level l, the next state is the following.
 
 .. table:: State update
 
-   ==============  ================================
-   Chosen level    Next state
-   ==============  ================================
-   0               0 if q is 0 or 1, else 1
-   1               2
-   2 or more       3
-   ==============  ================================
+   ============  ========================
+   Chosen level  Next state
+   ============  ========================
+   0             0 if q is 0 or 1, else 1
+   1             2
+   2 or more     3
+   ============  ========================
 
 So state 0 follows a run of at least two zeros, state 1 a single zero, state
 2 a level of 1 and state 3 a larger level. The rate of level l in state q is
@@ -220,23 +221,23 @@ scripts.
 
 .. table:: Units
 
-   ======================  ======================  ============================================
-   Unit                    Instance                Function
-   ======================  ======================  ============================================
-   Coefficient input       ``u_coef_in``           Input port, bank writes, ping-pong, read pass
-   Coefficient banks       ``u_bank_a0`` .. ``b1``  Four 128x64 SRAMs, pairs A and B by TU
-   Operand tables          ``u_tables``            SCALE and DEQUANT registers, per-pair latch
-   Quantize lanes          ``g_lane[i].u_lane``    One coefficient per cycle each
-   Permutation network     ``u_network``           Lane results into thread buffers by scan slot
-   Rate engines            ``g_engine[i].u_engine`` Two threads each, level decisions
-   Rate tables             ``u_rate0``, ``u_rate1``  One 64x256 SRAM per engine, equal contents
-   Snapshot bank           ``u_snapshot``          256x64 SRAM and the per-TU queue
-   Settle                  ``u_settle``            Group flags, last-group search, TU cost
-   Output                  ``u_out``               Skid FIFO, ``lvl_*`` port, stall tree
-   Register port           ``u_regs``              ``reg_*`` on ``cfg_clk``, crossing, staging
-   Resets                  ``u_core_reset``,       Synchronizer and registered tree of
-                           ``u_cfg_reset``         duplicated flops per domain
-   ======================  ======================  ============================================
+   ===================  ==========================================================  =============================================
+   Unit                 Instance                                                    Function
+   ===================  ==========================================================  =============================================
+   Coefficient input    ``u_coef_in``                                               Input port, bank writes, ping-pong, read pass
+   Coefficient banks    ``u_bank_a0`` .. ``b1``                                     Four 128x64 SRAMs, pairs A and B by TU
+   Operand tables       ``u_tables``                                                SCALE and DEQUANT registers, per-pair latch
+   Quantize lanes       ``g_lane[i].u_lane``                                        One coefficient per cycle each
+   Permutation network  ``u_network``                                               Lane results into thread buffers by scan slot
+   Rate engines         ``g_engine[i].u_engine`` Two threads each, level decisions
+   Rate tables          ``u_rate0``, ``u_rate1``                                    One 64x256 SRAM per engine, equal contents
+   Snapshot bank        ``u_snapshot``                                              256x64 SRAM and the per-TU queue
+   Settle               ``u_settle``                                                Group flags, last-group search, TU cost
+   Output               ``u_out``                                                   Skid FIFO, ``lvl_*`` port, stall tree
+   Register port        ``u_regs``                                                  ``reg_*`` on ``cfg_clk``, crossing, staging
+   Resets               ``u_core_reset``,                                           Synchronizer and registered tree of
+                        ``u_cfg_reset``                                             duplicated flops per domain
+   ===================  ==========================================================  =============================================
 
 3.2 Coefficient banks
 ---------------------
@@ -322,20 +323,20 @@ given below for both lane counts.
 
 .. table:: Latency budget
 
-   ======================================  ========  ========
-   Step                                    4 lanes   8 lanes
-   ======================================  ========  ========
-   Last beat to last bank write            1         1
-   Read pass, 64 groups                    256       128
-   Bank read and lane pipeline             11        11
-   Network transport                       1         1
-   Engine, last group                      9         9
-   Group settle and last-group search      6         6
-   Output register                         1         1
-   Thread start, by engine phase           0 or 1    1
-   Total                                   285       158
-   Limit, 1024/LANES + 32                  288       160
-   ======================================  ========  ========
+   ==================================  =======  =======
+   Step                                4 lanes  8 lanes
+   ==================================  =======  =======
+   Last beat to last bank write        1        1
+   Read pass, 64 groups                256      128
+   Bank read and lane pipeline         11       11
+   Network transport                   1        1
+   Engine, last group                  9        9
+   Group settle and last-group search  6        6
+   Output register                     1        1
+   Thread start, by engine phase       0 or 1   1
+   Total                               285      158
+   Limit, 1024/LANES + 32              288      160
+   ==================================  =======  =======
 
 The totals are the largest latencies that the bench measures (runs
 ``test=workload`` and ``test=operands``). A thread starts its group only in
@@ -352,17 +353,58 @@ therefore takes a TU's last beat only when the read pass ahead has at most
 two reads left, counting the one about to be issued. Throughput is
 unchanged, since the read pass is the bottleneck.
 
+3.7 Size
+--------
+
+The planned size is 132,690 cells after synthesis at 4 lanes, the count of
+the netlist synthesized from the frozen RTL (run S4). It replaces the first
+estimate of about 52,000 cells. The netlist keeps the hierarchy, so each
+unit is counted as the cells of one instance, its clock gates included,
+times the number of instances. Each SRAM macro counts as one cell, in a row
+of its own.
+
+.. table:: Cells by unit after synthesis, 4 lanes (run S4)
+
+   ========================  =========  ==========  ==========  =======
+   Unit                      Instances  Cells each  Flops each  Cells
+   ========================  =========  ==========  ==========  =======
+   Rate engine               2          30,639      3,239       61,278
+   Quantize lane             4          7,271       595         29,084
+   Permutation network       1          16,111      5,439       16,111
+   Operand tables            1          10,412      3,343       10,412
+   Settle                    1          6,501       698         6,501
+   Output                    1          3,532       1,109       3,532
+   Register port             1          2,633       433         2,633
+   Coefficient input         1          2,045       434         2,045
+   Snapshot store            1          1,032       206         1,032
+   Core reset tree           1          29          10          29
+   Configuration reset tree  1          9           4           9
+   Top level buffers, tie    1          17          0           17
+   SRAM macros               7          1           0           7
+   Total                                                        132,690
+   ========================  =========  ==========  ==========  =======
+
+Of these cells 20,534 are flops. The engines and lanes hold 90,362 cells,
+two thirds of the design, and most of the gap to the first estimate lies in
+their arithmetic, which is kept at full precision and mapped for delay.
+Each lane forms a 17x16 scale product, an 11x16 reconstruction product and
+three 15-bit squarers, about 6,700 cells of logic besides its flops. Each
+engine forms the exact cost differences of the candidates in all four
+incoming states for four positions a cycle, about 27,400 cells of logic.
+Scan replacement, the clock tree and timing repair bring the final database
+of run R5 to 152,693 cells.
+
 4. Clocks, resets and modes
 ===========================
 
 .. table:: Clocks
 
-   =============  ========  ========  =================================================
-   Clock          Port      Period    Domain
-   =============  ========  ========  =================================================
-   Core           ``clk``   1.0 ns    Everything but the configuration side of u_regs
-   Configuration  ``cfg_clk``  4.0 ns    ``u_regs`` configuration side, asynchronous to clk
-   =============  ========  ========  =================================================
+   =============  ===========  ======  ==================================================
+   Clock          Port         Period  Domain
+   =============  ===========  ======  ==================================================
+   Core           ``clk``      1.0 ns  Everything but the configuration side of u_regs
+   Configuration  ``cfg_clk``  4.0 ns  ``u_regs`` configuration side, asynchronous to clk
+   =============  ===========  ======  ==================================================
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clock ports carry the 100 MHz shift clock. Every
@@ -371,16 +413,60 @@ chain mixes clocks, and chains 0 to 14 are balanced over the core flops. Scan
 ports are declared in the RTL, with ``scan_out`` tied low, and are stitched
 after synthesis.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``rdoq_clock_gate``, with the
-test enable driven by ``test_mode``. They gate thread buffers, lane
-pipelines, the operand tables and the FIFO entries. The tree builder
-balances each gate's branch on its own; the tree stage then puts buffers
-ahead of each gate whose registers' mean latency at SS leads that of the
-registers on free branches by more than 10 ps, and moves the clock pin of
-each gate whose branch trails them by as much one buffer up the tree,
-keeping the move only where it brings the branch nearer the mean
-(``flow/gate_balance.tcl``). The SDC is read after this, so that the port
-delays take their reference register from the balanced tree.
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``rdoq_clock_gate`` in the
+RTL, with the test enable driven by ``test_mode``. They gate thread buffers,
+lane pipelines, the operand tables and the FIFO entries.
+
+4.1 Clock tree
+--------------
+
+The ``clk`` pin sits at the middle of the south edge. A buffer at the pin
+drives a riser to the trunk, which runs along the strip 40 um above the core
+edge, between the coefficient banks and the rate tables. The trunk is a
+binary tree along x only, with equal wire at every level, and ends in one
+buffer per column of 32 um (16 columns). A segment longer than 70 um has a
+repeater at its middle. Each column buffer drives two register taps, one for
+the south and one for the north half of the column, and one gate tap for
+every 12 clock gates of the column. All trunk and tap buffers are
+``BUFx12_ASAP7_75t_L``.
+
+Below each register tap the tree builder makes a local tree with leaf
+clusters of at most 20 registers within 30 um. Each clock gate drives a tree
+of its own built the same way. Before the tree each gate takes the flops'
+Vt and a drive by its fan-out (``ICGx2`` up to 64 registers, ``ICGx4``
+above). Timing repair never sizes, clones or removes a clock gate. SRAM clock
+pins join the leaf net of the register nearest to them. The tree is
+estimated on M5 and routed on M4 to M7.
+
+Taps and gates are then balanced at SS to the mean latency of all registers.
+A branch early by more than 10 ps gets a chain of buffers ahead of its tap
+or gate, and a late branch moves one buffer up the tree, in three passes.
+The SDC is read after this, so that the port delays take their reference
+register from the balanced tree.
+
+The tree is held to the targets below. Insertion is the mean latency of all
+``clk`` registers, spread is the range of latency over one unit's registers,
+and a pair's skew is the difference of the mean latencies of two units that
+exchange data. The clock arrival report gives each figure with its target.
+
+.. table:: Clock tree targets
+
+   =====================================  ======  ======
+   Target                                 SS      FF
+   =====================================  ======  ======
+   Insertion, mean over clk registers     500 ps  320 ps
+   Spread within a unit                   60 ps   40 ps
+   Skew between units that exchange data  20 ps   15 ps
+   Clock pin slew at TT                   60 ps   60 ps
+   =====================================  ======  ======
+
+The unit pairs are coefficient input to operand tables and lanes, operand
+tables to lanes and engines, lanes to network, network to engines, snapshot
+queue to engines, engines to settle, settle to output, and register port to
+operand tables.
+
+4.2 Resets and crossings
+------------------------
 
 The resets ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the
 pin. Each passes a two-flop synchronizer and then a registered tree of
@@ -393,6 +479,42 @@ The two domains cross only in ``u_regs``, by a four-phase handshake with
 two-flop synchronizers on request and acknowledge. Address, write data and
 read data are held stable by the handshake and sampled under it.
 
+Each reset acts on its own domain as the interface states for a reset alone.
+The outcomes below, where a reset meets a table load or a register access,
+follow from that. The testbench runs the first two in ``test=reset_core``
+and the others in ``test=reset_cfg``.
+
+.. table:: Resets that meet a table load or a register access
+
+   ================================  ==========================================================
+   Case                              Outcome
+   ================================  ==========================================================
+   Core reset, LOAD write waiting    The TUs in the block are dropped and LOAD is cleared. The
+                                     write of RATE_LOAD = 1 that waited for the engines is
+                                     performed again after the reset and acknowledged once, so
+                                     LOAD is 1 and the input stays closed.
+   Core reset during a table load    LOAD is cleared and the input opens when the reset ends.
+                                     Words committed before the reset stay, and a commit under
+                                     way is performed again after it. Until the host ends its
+                                     load, TUs are taken between its commits, each with the
+                                     tables as they are at its first beat, and each commit
+                                     closes the input on its own as with LOAD = 0.
+   Configuration reset, table write  A cut write to SCALE, DEQUANT or RATE_COMMIT leaves the
+                                     old value or the new one. A cut commit writes the staged
+                                     word to both rate tables or to neither, and a commit cut
+                                     while it waits for the engines is dropped. The outcome is
+                                     settled before the core takes the next access, so a read
+                                     after the reset shows it.
+   Both resets, request cut          Each reset acts as if alone. The cut access may or may not
+                                     take effect and is never acknowledged. A request held for
+                                     one cfg cycle is seen by the core for four cycles. If the
+                                     core leaves its reset in the last of them, it drops the
+                                     request in its decode cycle and performs nothing.
+   ================================  ==========================================================
+
+A host that must keep a table load whole reads RATE_LOAD after a core reset
+and, if it reads 0, writes it to 1 again before its remaining commits.
+
 5. Floorplan
 ============
 
@@ -404,15 +526,15 @@ at RTL freeze from the synthesized netlist.
 
 .. table:: Regions from west to east (W is the core width)
 
-   ===========  ==============  ============================================================
-   Region       x span          Contents
-   ===========  ==============  ============================================================
-   West end     0 to 0.08 W     ``u_regs``, reset roots, ``u_tables``, scan inputs
-   West lanes   0.08 to 0.26 W  lanes, banks a0 and b0 on the south edge near 0.17 W
-   Center       0.26 to 0.74 W  ``u_coef_in`` at the south, network, engines, settle, output
-   East lanes   0.74 to 0.92 W  lanes, banks a1 and b1 on the south edge near 0.83 W
-   East end     0.92 to 1.0 W   scan outputs, spare area for repair
-   ===========  ==============  ============================================================
+   ==========  ==============  ============================================================
+   Region      x span          Contents
+   ==========  ==============  ============================================================
+   West end    0 to 0.08 W     ``u_regs``, reset roots, ``u_tables``, scan inputs
+   West lanes  0.08 to 0.26 W  lanes, banks a0 and b0 on the south edge near 0.17 W
+   Center      0.26 to 0.74 W  ``u_coef_in`` at the south, network, engines, settle, output
+   East lanes  0.74 to 0.92 W  lanes, banks a1 and b1 on the south edge near 0.83 W
+   East end    0.92 to 1.0 W   scan outputs, spare area for repair
+   ==========  ==============  ============================================================
 
 The RTL is frozen at commit ``5c9b96d``. From the frozen synthesized netlist
 (132,690 cells, run S4), after scan replacement, the outline is derived at
@@ -422,12 +544,12 @@ after the freeze needs a reason from a report, a review or a failing test.
 
 .. table:: Outline at RTL freeze
 
-   ===========  ===================  ===========
-   Item         Width x height (um)  Area (um2)
-   ===========  ===================  ===========
-   Die          516.024 x 104.760    54,058.7
-   Core         513.864 x 102.600    52,722.4
-   ===========  ===================  ===========
+   ====  ===================  ==========
+   Item  Width x height (um)  Area (um2)
+   ====  ===================  ==========
+   Die   516.024 x 104.760    54,058.7
+   Core  513.864 x 102.600    52,722.4
+   ====  ===================  ==========
 
 The core margin is 1.08 um on every side, and the aspect ratio of the die is
 4.93 to 1.

@@ -16,7 +16,6 @@ SDC      ?= $(REPORTS_ROOT)/constraints/rdoq_func.sdc
 NETLIST  ?= $(REPORT_RESULTS)/6_final.v
 GDS      ?= $(REPORT_RESULTS)/6_final.gds
 ESTIMATE ?= placement
-LENGTH   ?= routed
 
 # Databases without routing and without a tree, for the negative targets
 PLACED_ODB    ?= $(REPORT_RESULTS)/3_place.odb
@@ -54,7 +53,7 @@ fast_LIBERTY = $(strip $(call corner_liberty,FF))
 # output, and its FAIL and error lines are shown when the session fails
 session = echo "openroad $(2) at $(1): $(notdir $(3))" && env -u RDOQ_FLOW PLATFORM_DIR=$(ASAP7_DIR) REPORT_THREADS=$(REPORT_THREADS) \
             REPORT_DB='$(ODB)' REPORT_SPEF='$(SPEF)' REPORT_SDC='$(SDC)' REPORT_ESTIMATE=$(ESTIMATE) \
-            REPORT_LENGTH=$(LENGTH) NETWORK_LANES=$(NETWORK_LANES) NETWORK_STAGES='$(NETWORK_STAGES)' \
+            NETWORK_LANES=$(NETWORK_LANES) NETWORK_STAGES='$(NETWORK_STAGES)' \
             REPORT_CORNER=$(1) REPORT_LIBERTY='$($(1)_LIBERTY)' REPORT_OUT=$(3) $(4) \
             openroad -no_init -exit $(REPORTS_ROOT)/scripts/$(2).tcl > $(3).log 2>&1 \
           || { grep -h '^FAIL\|ERROR' $(3).log; exit 1; }
@@ -63,30 +62,60 @@ session = echo "openroad $(2) at $(1): $(notdir $(3))" && env -u RDOQ_FLOW PLATF
 # Network stages
 # ----------------------------------------------------------------------------
 
+# Sign-off's extraction, one file per corner, as its last whole run wrote it
+SIGNOFF_PARASITICS ?= $(REPORTS_ROOT)/build/signoff/rdoq/parasitics
+NETWORK_SPEF_SS    ?= $(SIGNOFF_PARASITICS)/SS.spef
+NETWORK_SPEF_FF    ?= $(SIGNOFF_PARASITICS)/FF.spef
+
 network-report:
 	mkdir -p $(REPORT_WORK)
 	rm -f $(REPORT_WORK)/network_slow.tsv $(REPORT_WORK)/network_fast.tsv $(REPORT_WORK)/network_report.rst
-	@$(call session,slow,network_report,$(REPORT_WORK)/network_slow.tsv)
-	@$(call session,fast,network_report,$(REPORT_WORK)/network_fast.tsv)
+	@$(call session,slow,network_report,$(REPORT_WORK)/network_slow.tsv,REPORT_SPEF='$(NETWORK_SPEF_SS)')
+	@$(call session,fast,network_report,$(REPORT_WORK)/network_fast.tsv,REPORT_SPEF='$(NETWORK_SPEF_FF)')
 	$(PYTHON) $(REPORTS_ROOT)/scripts/network_table.py $(REPORT_WORK)/network_slow.tsv \
 	  $(REPORT_WORK)/network_fast.tsv > $(REPORT_WORK)/network_report.rst
 	cat $(REPORT_WORK)/network_report.rst
 
-# The report must fail on a placed database, which has no routed wires, and
-# on a stage that matches no register
-NETWORK_FAILS = $(REPORT_WORK)/network_fails
+# The report must refuse a corner without parasitics, a missing SPEF, a
+# placed database, which has no routed wires, a stage that matches no
+# register, a SPEF that leaves the stages' nets out, and figures that lack
+# a stage at one corner. The SPEF of the database cases holds the clock
+# port's net only. The last database case reads the routed database (ODB).
+NETWORK_FAILS   = $(REPORT_WORK)/network_fails
 NETWORK_NOWHERE = "lane 9 result" "^g_lane\\\[9\\\]\\.u_lane/result\\\["
+NETWORK_HEADER  = *SPEF "ieee 1481-1999"\n*DESIGN "rdoq"\n*DATE ""\n*VENDOR ""\n*PROGRAM ""\n*VERSION ""\n*DESIGN_FLOW ""\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER []\n*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n*D_NET clk 0\n*END\n
+NETWORK_STAGE   = \t84\t1.0\tin\t1.0\tout\t1.0\t1.0\t1.0\t1.0\tsetup\thold\n
 
 network-report-fails:
 	rm -rf $(NETWORK_FAILS)
 	mkdir -p $(NETWORK_FAILS)
-	! $(MAKE) --no-print-directory network-report ODB=$(PLACED_ODB) SPEF= LENGTH=routed \
+	printf '$(NETWORK_HEADER)' > $(NETWORK_FAILS)/header.spef
+	! $(MAKE) --no-print-directory network-report NETWORK_SPEF_SS= \
+	  REPORT_WORK=$(NETWORK_FAILS)/empty > $(NETWORK_FAILS)/empty.log 2>&1
+	grep -q '^FAIL network report at slow: no parasitics given' $(NETWORK_FAILS)/empty.log
+	! $(MAKE) --no-print-directory network-report ODB=$(PLACED_ODB) NETWORK_SPEF_SS=$(NETWORK_FAILS)/absent.spef \
+	  REPORT_WORK=$(NETWORK_FAILS)/absent > $(NETWORK_FAILS)/absent.log 2>&1
+	grep -q '^FAIL REPORT_SPEF: .*absent.spef not found' $(NETWORK_FAILS)/absent.log
+	! $(MAKE) --no-print-directory network-report ODB=$(PLACED_ODB) \
+	  NETWORK_SPEF_SS=$(NETWORK_FAILS)/header.spef NETWORK_SPEF_FF=$(NETWORK_FAILS)/header.spef \
 	  REPORT_WORK=$(NETWORK_FAILS)/unrouted > $(NETWORK_FAILS)/unrouted.log 2>&1
 	grep -q '^FAIL net .* has no routed wire' $(NETWORK_FAILS)/unrouted.log
-	! $(MAKE) --no-print-directory network-report ODB=$(PLACED_ODB) SPEF= LENGTH=placement \
-	  NETWORK_STAGES='$(NETWORK_NOWHERE)' REPORT_WORK=$(NETWORK_FAILS)/nowhere > $(NETWORK_FAILS)/nowhere.log 2>&1
+	! $(MAKE) --no-print-directory network-report ODB=$(PLACED_ODB) NETWORK_STAGES='$(NETWORK_NOWHERE)' \
+	  NETWORK_SPEF_SS=$(NETWORK_FAILS)/header.spef NETWORK_SPEF_FF=$(NETWORK_FAILS)/header.spef \
+	  REPORT_WORK=$(NETWORK_FAILS)/nowhere > $(NETWORK_FAILS)/nowhere.log 2>&1
 	grep -q "^FAIL network stage 'lane 9 result': no register matches" $(NETWORK_FAILS)/nowhere.log
-	@echo "network-report-fails: the unrouted database and the empty stage were both refused"
+	! $(MAKE) --no-print-directory network-report \
+	  NETWORK_SPEF_SS=$(NETWORK_FAILS)/header.spef NETWORK_SPEF_FF=$(NETWORK_FAILS)/header.spef \
+	  REPORT_WORK=$(NETWORK_FAILS)/unannotated > $(NETWORK_FAILS)/unannotated.log 2>&1
+	grep -q "^FAIL network stage '.*': net .* has no extracted parasitics" $(NETWORK_FAILS)/unannotated.log
+	printf 'corner\tslow\ndatabase\tx.odb\nparasitics\textracted, SS.spef\nclock_tree\t1\n' > $(NETWORK_FAILS)/slow.tsv
+	sed 's/slow/fast/; s/SS/FF/' $(NETWORK_FAILS)/slow.tsv > $(NETWORK_FAILS)/fast.tsv
+	printf 'stage\tlane 0 result$(NETWORK_STAGE)stage\tlane 1 result$(NETWORK_STAGE)' >> $(NETWORK_FAILS)/slow.tsv
+	printf 'stage\tlane 0 result$(NETWORK_STAGE)' >> $(NETWORK_FAILS)/fast.tsv
+	! $(PYTHON) $(REPORTS_ROOT)/scripts/network_table.py $(NETWORK_FAILS)/slow.tsv $(NETWORK_FAILS)/fast.tsv \
+	  > $(NETWORK_FAILS)/section.log 2>&1
+	grep -q "^FAIL network report: stage 'lane 1 result' has no figures at fast" $(NETWORK_FAILS)/section.log
+	@echo "network-report-fails: no parasitics, a missing SPEF, the unrouted database, the empty stage, the unannotated nets and a missing stage were all refused"
 
 # ----------------------------------------------------------------------------
 # Clock arrival at port registers

@@ -41,15 +41,21 @@ its own extraction; its detailed route ran the router's first pass only.
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
+
 (2) Global routing has not run. The placer's estimate of routing congestion
 at the end of global placement was 1.04 (P1), 1.06 (P2) and 1.06 (P3),
 where 1.0 is full.
 
 (3) Stopped in hold repair, with 13,692 endpoints failing.
+
 (4) Detailed routing stopped at DRT-0255 on pins of two coefficient banks.
+
 (5) Detailed routing started and was cut off with its session.
+
 (6) See the record.
+
 (7) First global route only, before repair; the stage was stopped there.
+
 (8) 34,763 violations after the router's first pass; sign-off's routing
 check counts 2,624 shorts and 19,503 rule violations, and no open net.
 

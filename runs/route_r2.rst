@@ -125,7 +125,7 @@ clock mean (571.4 ps) at SS; the widest are the scan outputs (+55.2) and the
 snapshot inputs (+46.9).
 
 C8: clock tree with late gates moved up
-======================================
+=======================================
 
 C8 is the tree stage with the gate balance extended (the flow of the commit
 that adds this section), on P4, 31 minutes. Each pass now also moves the
