@@ -62,22 +62,27 @@ puts "clock tree built: $::clock_tree_built"
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-# Ports' set_load comes from the SDC, so the SDC is read before the
-# parasitics
+# The SDC takes its port reference register from the clock arrivals as it
+# is read, so the parasitics are loaded ahead of it, and again after it for
+# the clock nets and the ports' set_load. Read after the SDC only, port paths
+# came out 7 to 9 ps worse than sign-off (runs/r5_causes.rst).
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+proc load_parasitics {spef} {
+  if {$spef ne ""} {
+    read_spef $spef
+    return "extracted, [file tail $spef]"
+  }
+  set estimate [expr {[info exists ::env(REPORT_ESTIMATE)] ? $::env(REPORT_ESTIMATE) : "placement"}]
+  estimate_parasitics -$estimate
+  return "estimated, estimate_parasitics -$estimate"
+}
+if {$::clock_tree_built} {
+  load_parasitics $report_spef
+}
 read_sdc $::env(REPORT_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {$report_spef ne ""} {
-  read_spef $report_spef
-  set parasitics "extracted, [file tail $report_spef]"
-} else {
-  set estimate [expr {[info exists ::env(REPORT_ESTIMATE)] ? $::env(REPORT_ESTIMATE) : "placement"}]
-  # Clock wires on M5, as the flow estimates them
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -$estimate
-  set parasitics "estimated, estimate_parasitics -$estimate"
-}
+set parasitics [load_parasitics $report_spef]
 puts "parasitics: $parasitics"
