@@ -112,7 +112,12 @@ export POST_RESIZE_TCL    = $(RDOQ_FLOW_DIR)/resize.tcl
 # The stage runs flow/cts_build.tcl in place of the stock script. Port
 # budgets follow the built tree, so timing repair runs after the SDC is read
 # again on it.
-export HOLD_SLACK_MARGIN  = 10
+# Hold is repaired with a margin for the gap between the estimated and the
+# extracted parasitics. In R5 the extracted slack of endpoints under 30 ps
+# fell below the global route estimate by 11.7 ps at the 5th percentile and
+# 18.1 ps at the 1st (runs/r5_causes.rst). A 15 ps margin covers the first;
+# the rest is left to hold repair on the routed database.
+export HOLD_SLACK_MARGIN  = 15
 
 # Branches behind clock gates that the builder leaves early get buffers ahead
 # of the gate (gate_balance.tcl), to within this many ps of the free
@@ -123,6 +128,28 @@ export RDOQ_GATE_BALANCE_TOLERANCE = 10
 # A BUFx12 tree in the flops' Vt; the wire estimate follows the layer the
 # tree is routed on (cts_pre.tcl)
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
+
+# The clk trunk (clock_trunk.tcl): 16 columns, the trunk 40 um above the core
+# edge between the banks and the rate tables, a repeater in any segment
+# longer than 70 um, and a gate tap for every 12 clock gates of a column
+export RDOQ_TRUNK_BUFFER  = BUFx12_ASAP7_75t_L
+export RDOQ_TRUNK_COLUMNS = 16
+export RDOQ_TRUNK_Y       = 40.23
+export RDOQ_TRUNK_SEGMENT = 70
+export RDOQ_TRUNK_GATES   = 12
+
+# Leaf clusters of at most 20 registers within 30 um, and clock gates grouped
+# by four within 30 um, in place of the builder's own choice of 30 registers
+# within 50 um and four gates within 110 um
+export RDOQ_CTS_ARGS      = -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+                            -macro_clustering_size 4 -macro_clustering_max_diameter 30
+
+# The RTL instantiates the clock gates as ICGx1 in RVT. Before the tree each
+# takes the flops' Vt and a drive by its fan-out, the larger one above this
+# many registers.
+export RDOQ_CLOCK_GATE_SMALL = ICGx2_ASAP7_75t_L
+export RDOQ_CLOCK_GATE_LARGE = ICGx4_ASAP7_75t_L
+export RDOQ_CLOCK_GATE_SPLIT = 64
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -142,14 +169,17 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# Only the router's first pass runs (passes 0 to DETAILED_ROUTE_END_ITERATION),
-# with no antenna repair after it, so that the final database, GDS and the
-# whole sign-off run follow within one working session. The first pass took
-# 70 minutes on 10 threads and the second needed about 100 (run R5).
-# Violations left open are reported by the routing and DRC checks and
-# listed, not hidden.
-export DETAILED_ROUTE_END_ITERATION = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
+# The router runs to convergence in one stage, then repairs antennas and
+# routes again. A new session on a routed database keeps the wires but spends
+# its first three passes repairing nothing, about three hours here
+# (runs/drt_study.rst), so the route is not split into restartable stages and
+# needs a working session of its own. R5's first pass took 70 minutes on 10
+# threads and the second about 100, at a peak of 46.6 GB. The router's
+# memory follows the routed area, not the threads: at 4 threads it ran about
+# 2 GB below 10 threads at the same point of the first pass, at half the
+# speed. The stage keeps 10 threads (ROUTE_CORES in flow.mk).
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ----------------------------------------------------------------------------
 # Final

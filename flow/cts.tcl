@@ -37,6 +37,10 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Slews and long wires, with the margins of the global route stage
+source $::env(RDOQ_FLOW_DIR)/repair_cells.tcl
+repair_design -slew_margin 20 -max_wire_length 150
+
 # Setup repair with scan enable and test mode at their functional values;
 # hold repair with both free, so that shift paths are repaired too. Buffer
 # removal is skipped, since its slew estimate on the high-fanout operand nets

@@ -11,11 +11,31 @@ repair_clock_inverters
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
+# Clock gate sizes
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set fanout [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  set cell [expr {$fanout > $::env(RDOQ_CLOCK_GATE_SPLIT) ? $::env(RDOQ_CLOCK_GATE_LARGE) : $::env(RDOQ_CLOCK_GATE_SMALL)}]
+  if {[$inst swapMaster [[ord::get_db] findMaster $cell]]} {
+    incr sized
+  }
+}
+utl::report "Clock gates sized: $sized"
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
+source $::env(RDOQ_FLOW_DIR)/clock_trunk.tcl
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST)
+  -buf_list $::env(CTS_BUF_LIST) {*}$::env(RDOQ_CTS_ARGS) \
+  -clk_nets [join $::rdoq_clock_nets " "]
 
 # ----------------------------------------------------------------------------
 # Buffers left on a macro or outside the core
@@ -25,7 +45,6 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 # one landed over u_rate1, further from a free row than the legalizer
 # searches. Each such buffer is moved to the nearest point outside the
 # macro's halo before legalization.
-set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set halo   [expr {round($::env(RDOQ_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
 set keepouts {}

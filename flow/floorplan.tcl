@@ -152,8 +152,19 @@ proc edge_span {edge from to} {
 # The constraints are kept in the database, and the placement stage places
 # the pins within them once the cells have a first place
 
-# Coefficient input, TU header, core clock and reset: south centre
-set south_pins [port_names coef_* tu_* clk rst_n]
+# Core clock: fixed at the middle of the south edge on an M5 track, so the
+# tree's trunk reaches both ends of the strip over half its length
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch  [expr {[lindex $m5_tracks 1] - $m5_origin}]
+set clock_x   [expr {round([strip_x 0.5] * $micron)}]
+set clock_x   [expr {$m5_origin + round(double($clock_x - $m5_origin) / $m5_pitch) * $m5_pitch}]
+place_pin -pin_name clk -layer M5 -location [list [expr {double($clock_x) / $micron}] 0.042] \
+  -pin_size {0.024 0.084} -force_to_die_boundary
+utl::report [format "Clock pin clk at x = %.3f um" [expr {double($clock_x) / $micron}]]
+
+# Coefficient input, TU header and core reset: south centre
+set south_pins [port_names coef_* tu_* rst_n]
 set_io_pin_constraint -pin_names $south_pins -region [edge_span bottom [strip_x 0.32] [strip_x 0.68]]
 
 # Levels and cost: north, between the rate tables

@@ -63,7 +63,7 @@ global-place: floorplan
 
 place: global-place
 	$(STAGE) place --after global-place \
-	  --inputs $(RDOQ_FLOW_DIR)/resize.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl $(RDOQ_FLOW_DIR)/place_report.tcl $(RDOQ_FLOW_DIR)/placement_picture.py \
+	  --inputs $(RDOQ_FLOW_DIR)/resize.tcl $(RDOQ_FLOW_DIR)/repair_cells.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl $(RDOQ_FLOW_DIR)/place_report.tcl $(RDOQ_FLOW_DIR)/placement_picture.py \
 	  --outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_place_timing.rpt $(FLOW_REPORTS)/3_place.png \
 	  -- sh -c "$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	            $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=3_place_report && \
@@ -76,8 +76,8 @@ place: global-place
 
 cts: place
 	$(STAGE) cts --after place \
-	  --inputs $(RDOQ_FLOW_DIR)/cts_build.tcl $(RDOQ_FLOW_DIR)/cts_pre.tcl $(RDOQ_FLOW_DIR)/cts.tcl $(RDOQ_FLOW_DIR)/gate_balance.tcl \
-	           $(RDOQ_FLOW_DIR)/scan_reorder.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
+	  --inputs $(RDOQ_FLOW_DIR)/cts_build.tcl $(RDOQ_FLOW_DIR)/cts_pre.tcl $(RDOQ_FLOW_DIR)/clock_trunk.tcl $(RDOQ_FLOW_DIR)/cts.tcl $(RDOQ_FLOW_DIR)/gate_balance.tcl \
+	           $(RDOQ_FLOW_DIR)/scan_reorder.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl $(RDOQ_FLOW_DIR)/repair_cells.tcl \
 	  --sections 'Clock tree and timing repair' \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 	  -- sh -c "$(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/cts_build.tcl RUN_LOG_NAME_STEM=4_1_cts && \
@@ -89,7 +89,7 @@ cts: place
 
 global-route: cts
 	$(STAGE) global-route --after cts \
-	  --inputs $(RDOQ_FLOW_DIR)/grt_build.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
+	  --inputs $(RDOQ_FLOW_DIR)/grt_build.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl $(RDOQ_FLOW_DIR)/repair_cells.tcl \
 	  --sections 'Routing' \
 	  --outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
 	  -- $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/grt_build.tcl RUN_LOG_NAME_STEM=5_1_grt
@@ -118,9 +118,9 @@ gds: final
 flow: gds
 
 # The layout picture of the README, committed in doc/figures
-layout-picture: gds
-	klayout -zz -r $(RDOQ_FLOW_DIR)/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(RDOQ_ROOT)/doc/figures/layout.png
+layout-picture: final
+	openroad -python -exit $(RDOQ_FLOW_DIR)/layout_picture.py \
+	  $(FLOW_RESULTS)/6_final.odb $(RDOQ_ROOT)/doc/figures/layout.png
 
 # ----------------------------------------------------------------------------
 # Feed points of the drop analysis, committed in signoff/

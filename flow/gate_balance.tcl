@@ -1,14 +1,15 @@
 # ============================================================================
-# gate_balance.tcl : clock gate branches to the free registers' mean
+# gate_balance.tcl : clock branches to the registers' mean latency
 # ============================================================================
 #
-# The tree builder balances each clock gate's branch on its own, and the
-# branches behind the gates end up to 60 ps before the registers on free
-# branches (clock arrival report on the tree of run C6). For each gate whose
-# registers' mean latency at the slow corner lies more than
-# RDOQ_GATE_BALANCE_TOLERANCE ps before the free registers' mean, a chain of
-# buffers is put ahead of the gate's clock pin, sized by the delay of one
-# buffer. A gate whose branch is late by as much has its clock pin moved one
+# A branch is the set of registers below one clock gate, or below one
+# register tap of the clk trunk (clock_trunk.tcl) for registers on no gate.
+# Gated branches end up later than the free registers beside them, by the
+# gate's delay and its own tree, and register taps differ by the depth of
+# their local trees. For each branch whose mean latency at the slow corner
+# lies more than RDOQ_GATE_BALANCE_TOLERANCE ps before the mean of all
+# registers, a chain of buffers is put ahead of its head's clock pin, sized by
+# the delay of one buffer. A branch late by as much has its head moved one
 # buffer up the tree, and the move is undone if it leaves the branch further
 # from the mean; a buffer left without a load is removed. Three passes: each
 # later one sizes the chains by the shift that the pass before measured and
@@ -27,8 +28,13 @@ namespace eval ::gate_balance {
   variable most 8
   variable count 0
 
-  # The clock gate whose output clocks this register clock pin, through the
-  # tree's buffers and inverters; empty for a register on a free branch.
+  # Clock input of a branch head: a clock gate or a register tap
+  proc clock_pin {head} {
+    return [expr {[string match clk_tap_* $head] ? "A" : "CLK"}]
+  }
+
+  # The clock gate or register tap above this register clock pin, through
+  # the tree's buffers and inverters; empty for a register on neither.
   proc gate_of {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
       set net [$iterm getNet]
@@ -37,6 +43,7 @@ namespace eval ::gate_balance {
       if {$driver eq "NULL"} { return "" }
       set inst [$driver getInst]
       if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+      if {[regexp {^clk_tap_\d+_(south|north)$} [$inst getName]]} { return [$inst getName] }
       set iterm NULL
       foreach candidate [$inst getITerms] {
         if {[$candidate isInputSignal]} { set iterm $candidate; break }
@@ -46,7 +53,7 @@ namespace eval ::gate_balance {
     utl::error FLW 921 "clock path of [[$iterm getInst] getName] deeper than 64 cells"
   }
 
-  # {free mean} and {gate {mean count}} of register latencies at the slow
+  # {mean of all registers} and {head {mean count}} of register latencies at the slow
   # corner for clock clk, in ps.
   proc measure {} {
     set all [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -61,22 +68,24 @@ namespace eval ::gate_balance {
       set gate [gate_of $iterm]
       if {$gate eq ""} { lappend free $time } else { dict lappend gated $gate $time }
     }
-    if {![llength $free]} { utl::error FLW 925 "no register on a free branch of clk" }
     set means [dict create]
+    set all $free
     dict for {gate times} $gated {
       dict set means $gate [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+      lappend all {*}$times
     }
-    return [list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] $means]
+    if {![llength $all]} { utl::error FLW 925 "no register latency for clk" }
+    return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $means]
   }
 
   proc insert {gate n} {
     variable cell
     variable count
     set block [ord::get_db_block]
-    set iterm [$block findITerm "$gate/CLK"]
+    set iterm [$block findITerm "$gate/[clock_pin $gate]"]
     if {$iterm eq "NULL"} { utl::error FLW 926 "no clock pin on $gate" }
     lassign [$iterm getAvgXY] ok x y
-    set load [get_pins "$gate/CLK"]
+    set load [get_pins "$gate/[clock_pin $gate]"]
     set dbu [$block getDbUnitsPerMicron]
     for {set i 0} {$i < $n} {incr i} {
       incr count
@@ -97,7 +106,7 @@ namespace eval ::gate_balance {
   # empty list where the driver is no buffer (an inverter, a gate, a port).
   proc bypass {gate} {
     set block [ord::get_db_block]
-    set iterm [$block findITerm "$gate/CLK"]
+    set iterm [$block findITerm "$gate/[clock_pin $gate]"]
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return {} }
@@ -142,7 +151,7 @@ namespace eval ::gate_balance {
     set block [ord::get_db_block]
     for {set pass 1} {$pass <= 3} {incr pass} {
       lassign [measure] target means
-      utl::report [format "Gate balance pass %d: free registers' mean %.1f ps, %d gates" $pass $target [dict size $means]]
+      utl::report [format "Gate balance pass %d: register mean %.1f ps, %d branches" $pass $target [dict size $means]]
       set added 0
       set moved {}
       set grown {}
@@ -188,7 +197,7 @@ namespace eval ::gate_balance {
         lassign $entry net buffer late
         set now [expr {[lindex [dict get $after $gate] 0] - $target}]
         if {abs($now) >= $late} {
-          set iterm [$block findITerm "$gate/CLK"]
+          set iterm [$block findITerm "$gate/[clock_pin $gate]"]
           $iterm disconnect
           $iterm connect [$block findNet $net]
           incr undone
@@ -223,7 +232,7 @@ namespace eval ::gate_balance {
       set worst_late [expr {max($worst_late, $off)}]
       if {abs($off) > $tolerance} { incr outside }
     }
-    utl::report [format "Gate balance result: branch means from %+.1f to %+.1f ps of the free mean %.1f ps, %d gates outside %.0f ps" \
+    utl::report [format "Gate balance result: branch means from %+.1f to %+.1f ps of the register mean %.1f ps, %d branches outside %.0f ps" \
       $worst_early $worst_late $target $outside $tolerance]
   }
 }

@@ -30,8 +30,12 @@ estimate_parasitics -global_routing
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 
+# Slews are repaired with a fifth of margin and wires cut at 150 um, since
+# the estimate read long single-load nets of up to 285 um well under the
+# 320 ps that sign-off then measured at 494 ps (runs/r5_causes.rst)
+source $::env(RDOQ_FLOW_DIR)/repair_cells.tcl
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -max_wire_length 150
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 estimate_parasitics -global_routing

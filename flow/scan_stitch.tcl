@@ -159,9 +159,11 @@ set order [lmap entry [lsort -real -index 1 $inputs] {lindex $entry 0}]
 # ----------------------------------------------------------------------------
 
 # The resizer repairs a flat scan enable net of 20,000 pins into a serial
-# chain of buffers, so the tree is built here by location: one leaf buffer
-# per bin of about 14 x 14 um, one branch buffer per column of bins, and the
-# port drives the branches.
+# chain of buffers, so the tree is built here by location: leaf buffers per
+# bin of about 14 x 14 um, one branch buffer per column of bins, and the port
+# drives the branches. A bin's flops are shared among leaves of at most 64,
+# since dense bins put up to 185 pins on one leaf and broke the slew limit
+# (runs/r5_causes.rst).
 set scan_enable [[$block findBTerm scan_en] getNet]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set micron [$block getDbUnitsPerMicron]
@@ -196,10 +198,16 @@ dict for {column keys} $columns {
     $column_x [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]]
   foreach key $keys {
     lassign $key column row
-    set leaf [scan_enable_buffer $block $buffer_master "scan_enable_leaf_${column}_$row" $branch \
-      $column_x [expr {$row * $bin_size + $bin_size / 2}]]
-    foreach flop [dict get $bins $key] {
-      [$flop findITerm SE] connect $leaf
+    set members [dict get $bins $key]
+    set leaves [expr {int(ceil([llength $members] / 64.0))}]
+    set share [expr {int(ceil(double([llength $members]) / $leaves))}]
+    for {set part 0} {$part < $leaves} {incr part} {
+      set suffix [expr {$part ? "_$part" : ""}]
+      set leaf [scan_enable_buffer $block $buffer_master "scan_enable_leaf_${column}_$row$suffix" $branch \
+        $column_x [expr {$row * $bin_size + $bin_size / 2}]]
+      foreach flop [lrange $members [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+        [$flop findITerm SE] connect $leaf
+      }
     }
   }
 }
@@ -209,13 +217,38 @@ utl::report "Scan enable tree: [dict size $columns] branches, [dict size $bins] 
 # Stitching
 # ----------------------------------------------------------------------------
 
+# A buffer at the pin between a scan port and the chain. The ports join the
+# logic after the flow's port buffering has run, so they get theirs here.
+proc port_buffer {block bterm outer inner} {
+  set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    $bterm disconnect
+    $bterm connect $net
+  }
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 300)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 proc stitch {block chain entries} {
   set input [$block findBTerm "scan_in\[$chain\]"]
-  set net [$input getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $input connect $net
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $port_net
   }
+  set net [port_buffer $block $input $port_net NULL]
   set count 0
   foreach entry $entries {
     foreach flop [lindex $entry 2] {
@@ -235,6 +268,7 @@ proc stitch {block chain entries} {
   set tied [$output getNet]
   $output disconnect
   $output connect $net
+  port_buffer $block $output NULL $net
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set drivers [$tied getITerms]
     if {[llength $drivers] == 1} {

@@ -140,5 +140,81 @@ foreach row $rows {
   puts $output [table_line $row $widths]
 }
 puts $output $rule
+
+# ----------------------------------------------------------------------------
+# Targets of the tree
+# ----------------------------------------------------------------------------
+
+# Insertion is the mean latency of every clk register. Spread is the range
+# over one unit's clk registers, free and gated. A pair's skew is the
+# difference of the two units' mean latencies, for units that exchange data.
+set targets {
+  slow {insertion 500 spread 60 pair 20}
+  fast {insertion 320 spread 40 pair 15}
+}
+set pairs {
+  {u_coef_in u_tables} {u_coef_in g_lane} {u_tables g_lane} {u_tables g_engine}
+  {g_lane u_network} {u_network g_engine} {u_snapshot g_engine} {g_engine u_settle}
+  {u_settle u_out} {u_regs u_tables}
+}
+set unit_times [dict create]
+set all_times {}
+dict for {key times} $samples {
+  lassign $key unit clock kind
+  if {$clock eq "clk" && [string match "* flop" $kind]} {
+    dict lappend unit_times $unit {*}$times
+    lappend all_times {*}$times
+  }
+}
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set limits [dict get $targets $corner]
+set lines {}
+set insertion [mean_of $all_times]
+lappend lines [list insertion "every clk register" [format %.1f $insertion] [dict get $limits insertion]]
+foreach unit [lsort [dict keys $unit_times]] {
+  set times [lsort -real [dict get $unit_times $unit]]
+  lappend lines [list spread $unit [format %.1f [expr {[lindex $times end] - [lindex $times 0]}]] [dict get $limits spread]]
+}
+foreach pair $pairs {
+  lassign $pair from_pattern to_pattern
+  foreach from [dict keys $unit_times "${from_pattern}*"] {
+    foreach to [dict keys $unit_times "${to_pattern}*"] {
+      set skew [expr {[mean_of [dict get $unit_times $to]] - [mean_of [dict get $unit_times $from]]}]
+      lappend lines [list pair "$from to $to" [format %+.1f $skew] [dict get $limits pair]]
+    }
+  }
+}
+set missed 0
+set target_rows {}
+foreach line $lines {
+  lassign $line kind scope value limit
+  set result [expr {abs($value) <= $limit ? "met" : "missed"}]
+  if {$result eq "missed"} {
+    incr missed
+  }
+  lappend target_rows [list $kind $scope $value $limit $result]
+}
+set target_columns {Target Scope Value Limit Result}
+set target_widths {}
+for {set i 0} {$i < [llength $target_columns]} {incr i} {
+  set width [string length [lindex $target_columns $i]]
+  foreach row $target_rows {
+    set width [expr {max($width, [string length [lindex $row $i]])}]
+  }
+  lappend target_widths $width
+}
+set target_rule [table_line [lmap width $target_widths {string repeat = $width}] $target_widths]
+puts $output ""
+puts $output "Tree targets at $corner_name: $missed of [llength $target_rows] missed."
+puts $output ""
+puts $output $target_rule
+puts $output [table_line $target_columns $target_widths]
+puts $output $target_rule
+foreach row $target_rows {
+  puts $output [table_line $row $target_widths]
+}
+puts $output $target_rule
 close $output
-puts "clock arrival report at $corner written to $::env(REPORT_OUT)"
+puts "clock arrival report at $corner written to $::env(REPORT_OUT): $missed tree targets missed"
