@@ -582,3 +582,63 @@ that depends on it is an estimate.
 
 Cell flavours are LVT first, with RVT and SLVT. SLVT is held to 35% of the
 cells.
+
+7. Verification
+===============
+
+The testbench checks the block at its ports against its reference model in
+the twelve runs of the sign-off, and ``make bench`` repeats each of them from
+three random starts. That build also defines ``RDOQ_BENCH_PROBES``, which adds
+the checks below on names in the RTL hierarchy. The sign-off builds the bench
+without them, since its bench may not reach inside the design and its
+netlists carry other names, so they count in neither its coverage nor its
+mutant score.
+
+* Every lane stage's clock enable is low in each cycle in which no TU is in
+  the block.
+* At most one thread-buffer write enable is high in a cycle, and each buffer
+  writes all of its beats equally often.
+* ``test=reset_cfg`` drops a request in the register port's decode cycle at
+  least once.
+
+Each check that the reset cases of section 4.2 and these probes brought was
+seen to fail once, in ``make bench`` builds of a copy of the RTL or of the
+bench changed as the table below gives.
+
+.. table:: Checks seen failing
+
+   ==================================  =============================================  ===========================================
+   Check                               Bad input                                      Failure
+   ==================================  =============================================  ===========================================
+   Lane stage gates closed at idle     Lane 2 ``valid[3]`` stuck at 1                 Stage 5 enable of lane 2 open at idle
+   One thread-buffer write per beat    Beat-3 write enable of buffer 0 open on        Two write enables open in one cycle
+                                       every beat of the buffer
+   LOAD write performed again          Core ignores a request that is high when       Watchdog, LOAD = 1 never acknowledged
+                                       its reset ends
+   LOAD cleared by a core reset        Core reset leaves LOAD set                     First beat after the reset not taken,
+                                                                                      and with the checks before them left out,
+                                                                                      RATE_LOAD read as 1 and no TU taken
+   Cut commit whole                    Commit cut while it waits written at once      Levels of the 8x8 TU in flight match
+                                                                                      neither table
+   Cut write settled                   Core stays in its decode state after a         Read back finds neither value
+                                       dropped request
+   Both outcomes of a cut write met    Fewer offsets in either sweep                  Cut writes not both written and dropped
+   Decode drop reached                 Release offset 15 left out of the sweep        No request dropped in its decode cycle
+   ==================================  =============================================  ===========================================
+
+Two mutants of the sign-off's draw survive. Neither changes a port, so only
+the probes above tell them, and the sign-off's proof of equivalence does not
+finish for either.
+
+* The beat-3 write enable of thread buffer 0 stuck at 1. At 4 lanes a group
+  enters its buffer in four beats of one row each, and beat 3 carries row 0
+  (positions 0, 1, 5 and 6). With the enable stuck, every beat of a group in
+  buffer 0 also writes those slots, and the group's own beat 3 writes them
+  last, before its thread reads them. The previous group in the buffer has
+  read them by the eighth cycle after its own beat 1, while the next group's
+  first beat lands 15 or more cycles after that beat, since three groups of
+  four beats lie between. A stall holds writes and reads alike.
+* Lane 2's ``valid[3]`` stuck at 1. Stage 5 of lane 2 then loads in every
+  cycle in which the lane advances, from stage 4 registers that still hold
+  the last group. Stage 6 loads only with a group, so the extra loads reach
+  no output and change only power.

@@ -210,6 +210,14 @@ module rdoq_tb;
   bit           load_model;
   bit           load_closed;
 
+  // Table write cut by a configuration reset, open until read back
+  bit           cut_open;
+  int           cut_version;
+  logic [11:0]  cut_address;
+  logic [31:0]  cut_data;
+  int           cut_taken;
+  int           cut_dropped;
+
   // Snapshot bank as the port writes it
   logic [63:0]  snapshot_model [SNAPSHOT_WORDS];
   bit           snapshot_known [SNAPSHOT_WORDS];
@@ -307,6 +315,9 @@ module rdoq_tb;
   task automatic finish_run();
     wait_idle();
     if (tus_checked == 0) fail("no TU was checked");
+`ifdef RDOQ_BENCH_PROBES
+    finish_probes();
+`endif
     if (tus_checked + tus_dropped != tus_accepted) begin
       fail($sformatf("%0d TUs accepted but %0d checked and %0d dropped by resets", tus_accepted, tus_checked, tus_dropped));
     end
@@ -676,6 +687,9 @@ module rdoq_tb;
     held_valid = 1'b0;
     load_model = 1'b0;
     load_closed = 1'b0;
+`ifdef RDOQ_BENCH_PROBES
+    clear_probes();
+`endif
   endtask
 
   task automatic start_tu();
@@ -886,6 +900,10 @@ module rdoq_tb;
     held_beat = actual;
     if (lvl_valid && !lvl_ready) stalled_cycles++;
 
+`ifdef RDOQ_BENCH_PROBES
+    check_probes();
+`endif
+
     // Transfers at the coming edge, the TU-start read ahead of a write
     if (coef_taken && rst_n) accept_coef_beat();
     if (snap_taken) begin
@@ -909,6 +927,82 @@ module rdoq_tb;
     end
   end
 
+`ifdef RDOQ_BENCH_PROBES
+  // ==========================================================================
+  // Probes into the RTL
+  // ==========================================================================
+
+  // These read names of the RTL hierarchy, which the netlists of the
+  // sign-off's gate-level and mutant builds do not have, so only
+  // run_bench.sh defines RDOQ_BENCH_PROBES. No port shows what they check.
+  // Each was seen to fail on a copy of the RTL: lane 2's valid[3] stuck at 1
+  // keeps its stage 5 gate open at idle, and thread buffer 0's beat-3 write
+  // enable stuck at 1 opens with the other beats of the buffer.
+  localparam int PROBE_STAGES = 10;
+  localparam int PROBE_BEATS  = 16 / LANES;
+
+  logic [LANES-1:0][PROBE_STAGES-1:0] probe_stage_enable;
+  logic [3:0][PROBE_BEATS-1:0]        probe_buffer_write;
+  logic                               probe_decode_drop;
+  int                                 probe_idle_cycles;
+  int                                 probe_busy_cycles;
+  int                                 probe_decode_drops;
+  int                                 probe_buffer_writes [4][PROBE_BEATS];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_probe_lane
+    assign probe_stage_enable[i] = dut.g_lane[i].u_lane.stage_enable;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_probe_buffer
+    for (genvar k = 0; k < PROBE_BEATS; k++) begin : g_probe_beat
+      assign probe_buffer_write[b][k] = dut.u_network.g_buffer[b].g_beat[k].write_enable;
+    end
+  end
+
+  // Request dropped in the decode cycle of the register port
+  assign probe_decode_drop = dut.u_regs.core_state == dut.u_regs.CORE_DECODE && !dut.u_regs.request_synced && !dut.u_regs.reset;
+
+  // Lane stage gates closed while no TU is in the block, and one thread
+  // buffer slot set written per lane beat
+  task automatic check_probes();
+    if (probe_decode_drop) probe_decode_drops++;
+    if (!core_initialized || !rst_n) return;
+    if (input_tu == null && expected.size() == 0) begin
+      probe_idle_cycles++;
+      for (int i = 0; i < LANES; i++) begin
+        if (probe_stage_enable[i] != '0) begin
+          fail($sformatf("lane %0d stage clock enables %b open with no TU in the block", i, probe_stage_enable[i]));
+        end
+      end
+    end else if (probe_stage_enable != '0) begin
+      probe_busy_cycles++;
+    end
+    if ($countones(probe_buffer_write) > 1) fail($sformatf("thread buffer write enables %b open together", probe_buffer_write));
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < PROBE_BEATS; k++) begin
+        if (probe_buffer_write[b][k]) probe_buffer_writes[b][k]++;
+      end
+    end
+  endtask
+
+  task automatic clear_probes();
+    foreach (probe_buffer_writes[b, k]) probe_buffer_writes[b][k] = 0;
+  endtask
+
+  // Every group that entered a thread buffer wrote each of its beats once
+  task automatic finish_probes();
+    if (probe_idle_cycles == 0 || probe_busy_cycles == 0) fail("probes: lane clock enables were not seen both idle and open");
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 1; k < PROBE_BEATS; k++) begin
+        if (probe_buffer_writes[b][k] != probe_buffer_writes[b][0]) begin
+          fail($sformatf("thread buffer %0d: beat %0d written %0d times, beat 0 %0d times", b, k, probe_buffer_writes[b][k], probe_buffer_writes[b][0]));
+        end
+      end
+    end
+    $display("probes: lane gates closed in %0d idle cycles, open in %0d, %0d requests dropped in decode", probe_idle_cycles, probe_busy_cycles, probe_decode_drops);
+  endtask
+`endif
+
   // ==========================================================================
   // Register port host and monitor, on cfg_clk
   // ==========================================================================
@@ -924,10 +1018,14 @@ module rdoq_tb;
   endfunction
 
   // One four-phase access. With immediate set, the request is raised at once,
-  // for a caller already at a falling edge of cfg_clk with reg_ack low.
+  // for a caller already at a falling edge of cfg_clk with reg_ack low. With
+  // may_cut set, a table write may be cut by a configuration reset, and its
+  // outcome stays open until settle_cut_write reads it back. With checked
+  // clear, read data is returned without comparison.
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit done,
-                            input bit immediate = 0, input bit hold_through_reset = 0);
+                            input bit immediate = 0, input bit hold_through_reset = 0,
+                            input bit may_cut = 0, input bit checked = 1);
     rdoq_tables latest;
     rdoq_tables changed;
     int         pending_version;
@@ -955,6 +1053,7 @@ module rdoq_tb;
     end
     pending_version = -1;
     if (!changed.same(latest)) begin
+      if (cut_open) fail("bench error: a table write started while a cut one was still open");
       versions.push_back(changed);
       pending_version = versions.size() - 1;
       version_requested = pending_version;
@@ -983,7 +1082,13 @@ module rdoq_tb;
       access_pending = 1'b0;
       done = 1'b0;
       rdata = '0;
-      if (pending_version >= 0) fail("bench error: an access that changes a table was cut by a configuration reset");
+      if (pending_version >= 0 && !may_cut) fail("bench error: an access that changes a table was cut by a configuration reset");
+      if (pending_version >= 0) begin
+        cut_open = 1'b1;
+        cut_version = pending_version;
+        cut_address = address;
+        cut_data = data;
+      end
       if (write && address == RATE_FETCH && versions[versions.size() - 1].rate[data[5:0]] != stage_model) stage_known = '0;
       if (write && address >= STAGE_BASE && address < STAGE_BASE + 8 && stage_model[32 * (address - STAGE_BASE) +: 32] != data) begin
         stage_known[address - STAGE_BASE] = 1'b0;
@@ -1014,11 +1119,13 @@ module rdoq_tb;
     end else begin
       logic [31:0] wanted;
       wanted = register_value(address);
-      if (address >= STAGE_BASE && address < STAGE_BASE + 8 && !stage_known[address - STAGE_BASE]) begin
+      if (checked && address >= STAGE_BASE && address < STAGE_BASE + 8 && !stage_known[address - STAGE_BASE]) begin
         fail("bench error: read of a stage word that is not known");
       end
-      if (rdata != wanted) fail($sformatf("register %h read %h, expected %h", address, rdata, wanted));
-      reads_checked++;
+      if (checked) begin
+        if (rdata != wanted) fail($sformatf("register %h read %h, expected %h", address, rdata, wanted));
+        reads_checked++;
+      end
     end
 
     // A slow host holds the request a little after the acknowledge
@@ -1059,6 +1166,68 @@ module rdoq_tb;
   task automatic fetch_and_check(int address, int parts = 8);
     reg_write_word(RATE_FETCH, 32'(address));
     for (int part = 0; part < parts; part++) reg_read_check(STAGE_BASE + 12'(part));
+  endtask
+
+  // Outcome of a table write cut by a configuration reset. The entry must
+  // hold the old or the new value, and the bench's tables follow it.
+  task automatic settle_cut_write(input bit immediate);
+    rdoq_tables   old_tables;
+    rdoq_tables   new_tables;
+    rdoq_tables   restored;
+    logic [31:0]  rdata;
+    bit           done;
+    logic [255:0] found;
+    logic [255:0] old_value;
+    logic [255:0] new_value;
+    int           index;
+
+    if (!cut_open) fail("bench error: no cut table write to settle");
+    old_tables = versions[cut_version - 1];
+    new_tables = versions[cut_version];
+    if (cut_address == RATE_COMMIT) begin
+      index = int'(cut_data[5:0]);
+      reg_access(1'b1, RATE_FETCH, 32'(index), rdata, done, immediate);
+      if (!done) fail("fetch after a cut commit not acknowledged");
+      for (int part = 0; part < 8; part++) begin
+        reg_access(1'b0, STAGE_BASE + 12'(part), 32'b0, rdata, done, 1'b0, 1'b0, 1'b0, 1'b0);
+        if (!done) fail("stage read after a cut commit not acknowledged");
+        found[32 * part +: 32] = rdata;
+      end
+      old_value = old_tables.rate[index];
+      new_value = new_tables.rate[index];
+    end else if (cut_address >= SCALE_BASE && cut_address < SCALE_BASE + QP_COUNT) begin
+      index = int'(cut_address - SCALE_BASE);
+      reg_access(1'b0, cut_address, 32'b0, rdata, done, immediate, 1'b0, 1'b0, 1'b0);
+      if (!done) fail("read after a cut scale write not acknowledged");
+      found = 256'(rdata);
+      old_value = 256'(old_tables.scale[index]);
+      new_value = 256'(new_tables.scale[index]);
+    end else begin
+      fail($sformatf("bench error: cut write to %h cannot be read back", cut_address));
+    end
+
+    if (found == new_value) begin
+      cut_taken++;
+      version_acked = version_requested;
+    end else if (found == old_value) begin
+      cut_dropped++;
+      restored = versions[versions.size() - 1].copy();
+      if (cut_address == RATE_COMMIT) begin
+        restored.rate[index] = old_value;
+        rate_plan[index] = old_value;
+        stage_model = old_value;
+      end else begin
+        restored.scale[index] = old_value[15:0];
+        scale_plan[index] = old_value[15:0];
+      end
+      versions.push_back(restored);
+      version_requested = versions.size() - 1;
+      version_acked = version_requested;
+    end else begin
+      fail($sformatf("write to %h cut by a configuration reset left %h, neither the old value %h nor the new %h",
+                     cut_address, found, old_value, new_value));
+    end
+    cut_open = 1'b0;
   endtask
 
   // Protocol of reg_ack, checked after each falling edge of cfg_clk
@@ -1499,7 +1668,88 @@ module rdoq_tb;
     stall_percent = 25;
     reg_read_check(RATE_LOAD);
     wait_idle();
+
+    run_reset_core_load();
     $display("reset_core: %0d level beats and %0d snapshot writes taken while rst_n was low", reset_beats, reset_snap_writes);
+  endtask
+
+  // Table load under way when the core reset comes. A write of LOAD = 1
+  // still waiting for the engines is performed again after the reset, so
+  // the input stays closed. A reset later in the load clears LOAD, the
+  // commit under way is performed again, and TUs taken before the host
+  // ends its load see the words committed so far.
+  task automatic run_reset_core_load();
+    int          qps [$] = '{12, 27, 41};
+    int          addresses [$];
+    rate_word_t  word;
+    int          tries;
+    int          tus_after_reset;
+
+    for (int class_code = 0; class_code < 3; class_code++) begin
+      addresses.push_back(rate_address(1, 0, class_code));
+      addresses.push_back(rate_address(1, 1, class_code));
+    end
+    addresses.push_back(rate_address(0, 0, 0));
+    addresses.push_back(rate_address(0, 1, 0));
+
+    // LOAD = 1 waiting while the output stalls, with every beat already in
+    send_traffic(3, qps, 1);
+    tries = 0;
+    while (!(tu_queue.size() == 0 && driving_tu == null && input_tu == null && expected.size() > 0)) begin
+      @(negedge clk);
+      tries++;
+      if (tries > 5000) fail("reset_core: the last TUs never reached the engines");
+    end
+    stall_percent = 95;
+    fork
+      reg_write_word(RATE_LOAD, 32'h1);
+      begin
+        while (!reg_req) @(negedge clk);
+        cfg_cycles(5);
+        @(negedge clk);
+        if (access_acked || reg_ack) fail("reset_core: RATE_LOAD = 1 acknowledged while TUs were in the block");
+        if (expected.size() == 0) fail("reset_core: no TU in the block when the reset came");
+        stall_percent = 0;
+        pulse_core_reset(20);
+      end
+    join
+    stall_percent = 25;
+    reg_read_check(RATE_LOAD);
+    send_traffic(6, qps, 0);
+
+    // Commits under LOAD, then a reset while a commit is under way
+    for (int i = 0; i < 3; i++) begin
+      rate_plan[addresses[i]] = random_rate_word();
+      commit_word(addresses[i], rate_plan[addresses[i]]);
+    end
+    word = random_rate_word();
+    for (int part = 0; part < 8; part++) reg_write_word(STAGE_BASE + 12'(part), word[32 * part +: 32]);
+    rate_plan[addresses[3]] = word;
+    // The reset acts after the core has written the word and before its
+    // acknowledge has crossed to cfg_clk, so the commit is written twice.
+    fork
+      reg_write_word(RATE_COMMIT, 32'(addresses[3]));
+      begin
+        while (!reg_req) @(negedge clk);
+        core_cycles(12);
+        if (access_acked || reg_ack) fail("reset_core: commit acknowledged before the reset came");
+        pulse_core_reset(12);
+        tus_after_reset = tus_accepted;
+      end
+    join
+    reg_read_check(RATE_LOAD);
+
+    // The rest of the load, each commit closing the input on its own
+    for (int i = 4; i < addresses.size(); i++) begin
+      rate_plan[addresses[i]] = random_rate_word();
+      commit_word(addresses[i], rate_plan[addresses[i]]);
+      send_traffic(2, qps, 0);
+    end
+    if (tus_accepted == tus_after_reset) fail("reset_core: no TU was taken between the reset and the end of the load");
+    $display("reset_core: %0d TUs taken between a reset in mid-load and the end of the load", tus_accepted - tus_after_reset);
+    reg_write_word(RATE_LOAD, 32'h0);
+    wait_idle();
+    foreach (addresses[i]) fetch_and_check(addresses[i], 8);
   endtask
 
   // ==========================================================================
@@ -1555,11 +1805,83 @@ module rdoq_tb;
     if (!done) fail("reset_cfg: access after a cut access not acknowledged");
   endtask
 
+  // Commit of a new word cut by a reset one cfg cycle after its request,
+  // with an 8x8 TU sent some core cycles from the start. A TU sent early
+  // holds the commit until the reset drops it, and a TU sent late waits
+  // for the commit to be written.
+  task automatic cut_commit_with_tu(int lead, int qps [$]);
+    int          address;
+    rate_word_t  word;
+    logic [31:0] rdata;
+    bit          done;
+    address = rate_address(1, 0, 0);
+    word = random_rate_word();
+    wait_idle();
+    for (int part = 0; part < 8; part++) reg_write_word(STAGE_BASE + 12'(part), word[32 * part +: 32]);
+    rate_plan[address] = word;
+    @(negedge cfg_clk);
+    fork
+      begin
+        core_cycles(lead);
+        send(make_tu(1, pick(qps), 0, rng.below(256), NATURAL));
+      end
+      begin
+        cfg_cycles(4);
+        fork
+          reg_access(1'b1, RATE_COMMIT, 32'(address), rdata, done, 1'b0, 1'b0, 1'b1, 1'b1);
+          begin
+            while (!reg_req) @(negedge cfg_clk);
+            cfg_cycles(1);
+            cfg_rst_n = 1'b0;
+            cfg_cycles(CFG_RESET_SETTLE + 2);
+          end
+        join
+        cfg_rst_n = 1'b1;
+        if (done) fail("reset_cfg: a commit was acknowledged after the reset had come");
+        settle_cut_write(1'b1);
+      end
+    join
+  endtask
+
+  // Core reset ending while a configuration reset cuts a scale write. The
+  // request is held for one cfg cycle, so the core sees it for four cycles,
+  // and it leaves its reset at the given core cycle. At one offset the core
+  // decodes the request in the last of those cycles and drops it. A TU is
+  // offered from before the core reset ends, and the read back comes in the
+  // first cfg cycle after the configuration reset.
+  task automatic cut_write_as_core_reset_ends(int release_cycle, int qp);
+    logic [31:0] rdata;
+    bit          done;
+    wait_idle();
+    rst_n = 1'b0;
+    send(make_tu(0, qp, rng.percent(50), rng.below(256), NATURAL));
+    core_cycles(CORE_RESET_SETTLE + 2);
+    @(negedge cfg_clk);
+    scale_plan[qp] = scale_plan[qp] + 16'(rng.range(1, 300));
+    fork
+      begin
+        cfg_rst_n = 1'b0;
+        cfg_cycles(3);
+        reg_access(1'b1, SCALE_BASE + 12'(qp), {16'b0, scale_plan[qp]}, rdata, done, 1'b1, 1'b0, 1'b1, 1'b1);
+        if (done) fail("reset_cfg: a scale write cut by the reset was acknowledged");
+        cfg_cycles(CFG_RESET_SETTLE + 2);
+        cfg_rst_n = 1'b1;
+        settle_cut_write(1'b1);
+      end
+      begin
+        core_cycles(release_cycle);
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
   task automatic run_reset_cfg();
     int          qps [$] = '{16, 33, 47, 60};
     logic [31:0] rdata;
     bit          done;
     int          beats_before;
+    int          taken_before;
+    int          dropped_before;
 
     load_operands(qps);
     load_rates('{0, 1, 2, 3});
@@ -1664,6 +1986,22 @@ module rdoq_tb;
     wait_idle();
     if (cfg_reset_beats - beats_before == 0) fail("reset_cfg: no level beat was taken during a configuration reset");
     $display("reset_cfg: %0d level beats taken while cfg_rst_n was low", cfg_reset_beats - beats_before);
+
+    // Commit cut while it waits for a TU and after it was written
+    for (int lead = 0; lead < 48; lead += 2) cut_commit_with_tu(lead, qps);
+    $display("reset_cfg: %0d cut commits written, %0d dropped", cut_taken, cut_dropped);
+    if (cut_taken == 0 || cut_dropped == 0) fail("reset_cfg: cut commits were not both written and dropped");
+
+    // Both resets, the core leaving its reset around the cut request
+    taken_before = cut_taken;
+    dropped_before = cut_dropped;
+    for (int release_cycle = 4; release_cycle < 28; release_cycle++) cut_write_as_core_reset_ends(release_cycle, 47);
+    wait_idle();
+    $display("reset_cfg: %0d scale writes cut with a core reset ending written, %0d dropped", cut_taken - taken_before, cut_dropped - dropped_before);
+    if (cut_taken == taken_before || cut_dropped == dropped_before) fail("reset_cfg: scale writes cut with a core reset ending were not both written and dropped");
+`ifdef RDOQ_BENCH_PROBES
+    if (probe_decode_drops == 0) fail("reset_cfg: no request was dropped in its decode cycle");
+`endif
   endtask
 
   // ==========================================================================

@@ -7,14 +7,15 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Build
+# Build, with the bench's probes into the RTL hierarchy, which the
+# sign-off's builds leave out
 build=build/tb
 mkdir -p "$build"
 rtl=(rtl/rdoq_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/rdoq_pkg.sv ] || rtl+=("$file")
 done
-if ! verilator --binary --timing -Wno-fatal -j 4 --top-module rdoq_tb -Irtl ${BENCH_DEFINES:-} \
+if ! verilator --binary --timing -Wno-fatal -j 4 --top-module rdoq_tb -Irtl +define+RDOQ_BENCH_PROBES ${BENCH_DEFINES:-} \
      "${rtl[@]}" tb/cells/*.sv tb/rdoq_ref_pkg.sv tb/rdoq_tb.sv \
      --Mdir "$build" -o rdoq_tb > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
