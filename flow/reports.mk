@@ -189,25 +189,68 @@ utilization-report-fails:
 # The timing models are written from a copy of the SDC without
 # set_driving_cell, so that an input's model holds the block's own delay and
 # the top's driver is timed at the top.
-HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_WORK      = $(HANDOFF_DIR)/work
+HANDOFF_SPEF_SS   ?= $(SPEF)
+HANDOFF_SPEF_FF   ?= $(SPEF)
+HANDOFF_SHIFT_SDC ?= $(REPORTS_ROOT)/constraints/rdoq_shift.sdc
+HANDOFF_TOP       ?= $(REPORTS_ROOT)/tests/cases/rdoq_top.v
+
+handoff_slow = REPORT_SPEF='$(HANDOFF_SPEF_SS)'
+handoff_fast = REPORT_SPEF='$(HANDOFF_SPEF_FF)'
+handoff_timing = HANDOFF_MODE=$(2) HANDOFF_TIMING=$(HANDOFF_DIR)/rdoq_$(1)_$(2)_timing.txt
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# which leaves every gated register untimed in shift. The shift sessions read
+# copies of the SEQ libraries without the when conditions of the gates' arcs.
+ICG_CONDITION = when : "(ENA) + (!ENA \* SE)";
+shift_liberty = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_WORK)/$(notdir $(lib)),$(lib)))
+handoff_shift = REPORT_LIBERTY='$(call shift_liberty,$($(1)_LIBERTY))' REPORT_SDC=$(HANDOFF_SHIFT_SDC)
+
+# The load test's top holds no SRAM
+slow_CELL_LIBERTY = $(filter-out $(ASAP7_NLDM)/fakeram%,$(slow_LIBERTY))
+fast_CELL_LIBERTY = $(filter-out $(ASAP7_NLDM)/fakeram%,$(fast_LIBERTY))
+handoff_load = $(handoff_$(1)) HANDOFF_LEF=$(HANDOFF_DIR)/rdoq.lef HANDOFF_LIB=$(HANDOFF_DIR)/rdoq_$(1).lib \
+               HANDOFF_TOP=$(HANDOFF_TOP) REPORT_LIBERTY='$($(1)_CELL_LIBERTY)'
 
 handoff:
-	for file in '$(ODB)' '$(SPEF)' '$(NETLIST)' '$(GDS)' '$(SDC)'; do \
+	for file in '$(ODB)' '$(HANDOFF_SPEF_SS)' '$(HANDOFF_SPEF_FF)' '$(NETLIST)' '$(GDS)' '$(SDC)' \
+	            '$(HANDOFF_SHIFT_SDC)' '$(HANDOFF_TOP)'; do \
 	  [ -f "$$file" ] || { echo "FAIL handoff: '$$file' not found"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK)
 	sed '/^set_driving_cell/d' $(SDC) > $(HANDOFF_WORK)/rdoq_func_model.sdc
 	! cmp -s $(SDC) $(HANDOFF_WORK)/rdoq_func_model.sdc
-	@$(call session,slow,handoff,$(HANDOFF_DIR)/rdoq_slow.lib,HANDOFF_STEP=model REPORT_SDC=$(HANDOFF_WORK)/rdoq_func_model.sdc)
-	@$(call session,fast,handoff,$(HANDOFF_DIR)/rdoq_fast.lib,HANDOFF_STEP=model REPORT_SDC=$(HANDOFF_WORK)/rdoq_func_model.sdc)
-	@$(call session,slow,handoff,$(HANDOFF_DIR)/rdoq_func.sdc,HANDOFF_STEP=abstract HANDOFF_LEF=$(HANDOFF_DIR)/rdoq.lef)
-	@$(call session,slow,handoff,$(HANDOFF_DIR)/rdoq_shift.sdc,HANDOFF_STEP=constraints REPORT_SDC=$(REPORTS_ROOT)/constraints/rdoq_shift.sdc)
-	mv $(HANDOFF_DIR)/*.log $(HANDOFF_WORK)/
+	for lib in $(foreach lib,$(slow_LIBERTY) $(fast_LIBERTY),$(if $(findstring _SEQ_,$(lib)),$(lib))); do \
+	  grep -q '$(ICG_CONDITION)' $$lib || { echo "FAIL handoff: no clock gate condition in $$lib"; exit 1; }; \
+	  sed '/$(ICG_CONDITION)/d' $$lib > $(HANDOFF_WORK)/$$(basename $$lib); done
+
+	@# Timing models, abstract, constraints and timing reports, one corner a session
+	@$(call session,slow,handoff,$(HANDOFF_WORK)/model_slow,$(handoff_slow) \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/rdoq_slow.lib REPORT_SDC=$(HANDOFF_WORK)/rdoq_func_model.sdc)
+	@$(call session,fast,handoff,$(HANDOFF_WORK)/model_fast,$(handoff_fast) \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/rdoq_fast.lib REPORT_SDC=$(HANDOFF_WORK)/rdoq_func_model.sdc)
+	@$(call session,slow,handoff,$(HANDOFF_WORK)/func_slow,$(handoff_slow) $(call handoff_timing,slow,func) \
+	  HANDOFF_LEF=$(HANDOFF_DIR)/rdoq.lef HANDOFF_SDC=$(HANDOFF_DIR)/rdoq_func.sdc)
+	@$(call session,slow,handoff,$(HANDOFF_WORK)/shift_slow,$(handoff_slow) $(call handoff_timing,slow,shift) \
+	  $(call handoff_shift,slow) HANDOFF_SDC=$(HANDOFF_DIR)/rdoq_shift.sdc)
+	@$(call session,fast,handoff,$(HANDOFF_WORK)/func_fast,$(handoff_fast) $(call handoff_timing,fast,func))
+	@$(call session,fast,handoff,$(HANDOFF_WORK)/shift_fast,$(handoff_fast) $(call handoff_timing,fast,shift) \
+	  $(call handoff_shift,fast))
+
 	cp $(NETLIST) $(HANDOFF_DIR)/rdoq.v
 	cp $(GDS) $(HANDOFF_DIR)/rdoq.gds
-	cp $(SPEF) $(HANDOFF_DIR)/rdoq_slow.spef
-	ln -f $(HANDOFF_DIR)/rdoq_slow.spef $(HANDOFF_DIR)/rdoq_fast.spef
+	cp $(HANDOFF_SPEF_SS) $(HANDOFF_DIR)/rdoq_slow.spef
+	@# The kit's extraction rules hold one corner, so the two files are usually the same
+	if cmp -s $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF); then ln -f $(HANDOFF_DIR)/rdoq_slow.spef $(HANDOFF_DIR)/rdoq_fast.spef; \
+	else cp $(HANDOFF_SPEF_FF) $(HANDOFF_DIR)/rdoq_fast.spef; fi
+
+	@# Views checked, then loaded in a top at each corner
 	grep -q 'cell ("rdoq")' $(HANDOFF_DIR)/rdoq_slow.lib
 	grep -q 'cell ("rdoq")' $(HANDOFF_DIR)/rdoq_fast.lib
-	grep -q '^MACRO rdoq' $(HANDOFF_DIR)/rdoq.lef
+	$(PYTHON) $(REPORTS_ROOT)/scripts/handoff_check.py lef $(HANDOFF_DIR)/rdoq.lef
+	$(PYTHON) $(REPORTS_ROOT)/scripts/handoff_check.py timing $(HANDOFF_DIR)/rdoq_*_timing.txt \
+	  > $(HANDOFF_DIR)/rdoq_timing_summary.txt
+	@$(call session,slow,handoff_load,$(HANDOFF_WORK)/load_slow.txt,$(call handoff_load,slow))
+	@$(call session,fast,handoff_load,$(HANDOFF_WORK)/load_fast.txt,$(call handoff_load,fast))
+	grep -h '^load test\|agree on' $(HANDOFF_WORK)/load_slow.txt.log $(HANDOFF_WORK)/load_fast.txt.log
 	ls -l $(HANDOFF_DIR)
