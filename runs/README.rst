@@ -38,6 +38,13 @@ its own extraction; its detailed route ran the router's first pass only.
    R4    route        4      n/a         n/a         n/a         0 (7)     n/a    n/a         route_r2.rst
    R5    route        4      -162.8      -21.2       +10.0       0         n/a    n/a         route_r5.rst
    R5f   final        4      -122.8      -9.27       -7.1        0         (8)    20,550      route_r5.rst
+   P6    placement    4      -15.0       -0.04       -8.6        (2)       n/a    n/a         placement_p7.rst
+   P7a   placement    4      (9)         n/a         n/a         (2)       n/a    n/a         placement_p7.rst
+   P7    placement    4      -20.9       -0.11       -8.1        (2)       n/a    19,285      placement_p7.rst
+   T0-6  tree         4      n/a         n/a         n/a         n/a       n/a    n/a         clock_tree_c10.rst
+   C9    tree         4      (10)        n/a         n/a         n/a       n/a    n/a         clock_tree_c10.rst
+   C10   tree         4      -39.4 (11)  -2.66       +12.2       n/a       n/a    n/a         clock_tree_c10.rst
+   R7    route        4      -57.7       -4.30       +13.4       0         (12)   n/a         route_r7.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -58,6 +65,16 @@ where 1.0 is full.
 
 (8) 34,763 violations after the router's first pass; sign-off's routing
 check counts 2,624 shorts and 19,503 rule violations, and no open net.
+
+(9) Stopped in the placement repair: without the placer's kept repairs,
+setup opened at -1,842.8 ps with 4,761 failing endpoints.
+
+(10) Stopped in the slew repair (RSZ-3006), which could not buffer the
+enable of a clock gate marked do-not-touch.
+
+(11) After setup repair, before hold repair.
+
+(12) Detailed routing not run in the flow; see the record.
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
 standard cells with taps (P rows), or of the final standard cells (R5f). P1r is P1 again from its global
