@@ -26,15 +26,16 @@ clock tree.
 
 Every signal pin is a 0.024 um by 0.084 um bar at the die edge, on M5 on the
 long edges and on M4 on the short edges. The spans below are those of run
-R5, measured from the die's south-west corner, and the placement stage
-keeps each group within its edge's region.
+P7, measured from the die's south-west corner. The floorplan fixes ``clk`` at
+the middle of the south edge, and the placement stage keeps each other group
+within its edge's region.
 
-.. table:: Pin groups (run R5)
+.. table:: Pin groups (run P7)
 
    ==================================================================  =====  =====  ======================  =================
    Pins                                                                Edge   Layer  Span (um)               Neighbour
    ==================================================================  =====  =====  ======================  =================
-   ``clk``                                                             South  M5     x = 166.188             Forward transform
+   ``clk``                                                             South  M5     x = 258.012             Forward transform
    ``tu_qp``                                                           South  M5     x = 165.516 to 166.092  Forward transform
    ``coef_*``, ``tu_size``, ``tu_chroma``, ``tu_snapshot``, ``rst_n``  South  M5     x = 336.204 to 350.412  Forward transform
    ``lvl_*``                                                           North  M5     x = 295.596 to 309.324  Entropy coder
@@ -89,7 +90,9 @@ arcs.
 The figures below come from run R5 with the flow's extraction (``make
 port-clock-report``). The port registers' spread is the range of their
 arrival around the mean, on the functional ports and with the scan ports
-added. They will be renewed from the final tree.
+added. They will be renewed from the final tree. The present tree (run C10,
+``runs/clock_tree_c10.rst``) has a mean arrival of 478.4 ps at SS and
+288.7 ps at FF on placement parasitics.
 
 .. table:: Clock latency at the pins (run R5, to be renewed)
 
@@ -142,7 +145,7 @@ before the first TU (section 7).
 ========
 
 The block's supply pins are its M7 straps, which run north to south, one
-VDD and one VSS strap in every 10.8 um, 0.544 um wide. The top must run its
+VDD and one VSS strap in every 5.4 um, 0.544 um wide. The top must run its
 M8 straps east to west across the block at the pitch below, measured from
 the die's south edge, and join each of them to every M7 strap of the same
 net that it crosses.
@@ -156,19 +159,23 @@ net that it crosses.
    VSS     16.2              21.6
    ======  ================  ==========
 
-Each crossing is a feed point of the block's drop analysis. The 48 M7 straps
-of each net meet five M8 straps of that net, which gives 240 feed points per
-net and 480 in all (``signoff/rdoq.sources.toml``, written by
+Each crossing is a feed point of the block's drop analysis. The 95 M7 straps
+of each net meet five M8 straps of that net, which gives 475 feed points per
+net and 950 in all (``signoff/rdoq.sources.toml``, written by
 ``scripts/feed_points.py`` from the floorplan database).
 
 The static drop of the block and that of the top add, and 3% per rail is
 allowed in all (block specification, section 5). The block is held to 1.5%
-from its M7 pins, with the SRAM powers that its drop analysis takes (2.0 mW
-per coefficient bank, 2.5 mW for the snapshot bank and 1.5 mW per rate
-table). The top keeps its own path, from the bumps through its M9 and M8 to
-the block's M7 pins, within the other 1.5%. In run R5 the block's own drop was 2.54% on VSS and 2.20% on
-VDD, worst at the coefficient bank ``u_bank_b1``, so the block does not yet
-meet its share. The SRAM part of that drop rests on the given macro powers,
+from its M7 pins. Its drop analysis takes each SRAM's power from its
+Liberty view and adds 2.0 mW per coefficient bank, 2.5 mW for the snapshot
+bank and 1.5 mW per rate table (4.84 mW in all per coefficient bank). The
+top keeps its own path, from the bumps through its M9 and M8 to the block's
+M7 pins, within the other 1.5%. In run R5, with M7 straps every 10.8 um, the
+block's own drop was 2.54% on VSS and 2.20% on VDD, worst at the coefficient
+bank ``u_bank_b1``. With the present grid rebuilt on a copy of R5's final
+database, sign-off's analysis read 0.96% on VSS and 0.76% on VDD
+(``runs/placement_p7.rst``). No final database with the present grid has
+been analysed yet. The SRAM part of that drop rests on the given macro powers,
 not on a model of the macros, and is an estimate.
 
 7. Host programming
