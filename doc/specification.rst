@@ -536,7 +536,13 @@ at RTL freeze from the synthesized netlist.
    East end    0.92 to 1.0 W   scan outputs, spare area for repair
    ==========  ==============  ============================================================
 
-The RTL is frozen at commit ``5c9b96d``. From the frozen synthesized netlist
+The RTL was frozen at commit ``5c9b96d`` and changed once after it. At
+global route R7 the engine's decision stage missed setup on logic alone (965
+ps of logic against 952 ps at SS), because the rate select and the cost
+addition of each position followed the incoming state along the chain of
+two positions. Each position's choice is now formed for all four incoming
+states, and the chain only selects, as section 3.3 states. The outline below
+is the one derived at the freeze. From the frozen synthesized netlist
 (132,690 cells, run S4), after scan replacement, the outline is derived at
 46% starting utilization: 18,739 um2 of standard cells, 5,259 um2 of macros
 and an estimated 255 um2 of taps give the fixed outline below. An RTL change

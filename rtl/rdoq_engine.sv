@@ -505,55 +505,66 @@ module rdoq_engine
 
     assign state_chain[0] = state_in;
 
+    // Each position's choice is formed for all four incoming states and the
+    // state chain only selects among them, so the rate select and the cost
+    // addition stay off the chain of two positions (route record R7: the
+    // chain in series missed setup by 13 ps at SS on logic alone).
     for (genvar slot = 0; slot < 2; slot++) begin : g_decide_slot
-      pick_position_t               position;
-      logic [1:0]                   state;
-      logic                         upper;
-      logic                         lower;
-      logic [RATE_BITS-1:0]         rate_zero;
-      logic [RATE_BITS-1:0]         rate_one;
-      logic [RATE_BITS-1:0]         rate_base;
-      logic [RATE_BITS-1:0]         rate;
-      logic signed [DELTA_BITS-1:0] delta;
-      logic [LEVEL_BITS-1:0]        level;
-      logic                         nonzero;
-      logic [1:0]                   next_state;
+      pick_position_t        position;
+      chosen_t [3:0]         choice;
+      logic [3:0][1:0]       choice_next;
 
       assign position = p_position[side][slot];
-      assign state    = state_chain[slot];
-      assign upper    = position.pick_upper[state];
-      assign lower    = position.pick_lower[state];
 
-      assign rate_zero = thread_word[p_thread[side]][RATE_BITS * {state, 2'd0} +: RATE_BITS];
-      assign rate_one  = thread_word[p_thread[side]][RATE_BITS * {state, 2'd1} +: RATE_BITS];
-      assign rate_base = thread_word[p_thread[side]][RATE_BITS * {state, 2'd2} +: RATE_BITS];
+      for (genvar q = 0; q < 4; q++) begin : g_state
+        logic                         upper;
+        logic                         lower;
+        logic [RATE_BITS-1:0]         rate_zero;
+        logic [RATE_BITS-1:0]         rate_one;
+        logic [RATE_BITS-1:0]         rate_base;
+        logic [RATE_BITS-1:0]         rate;
+        logic signed [DELTA_BITS-1:0] delta;
+        logic [LEVEL_BITS-1:0]        level;
+        logic                         nonzero;
+        logic [1:0]                   next_state;
 
-      always_comb begin
-        if (upper) begin
-          level                      = position.upper_level;
-          nonzero                    = 1'b1;
-          delta                      = position.upper_zero;
-          rate                       = position.level_one ? rate_one : rate_base;
-          next_state                 = position.level_one ? 2'd2 : 2'd3;
-        end else if (lower) begin
-          level                      = position.lower_level;
-          nonzero                    = 1'b1;
-          delta                      = position.lower_zero;
-          rate                       = position.level_two ? rate_one : rate_base;
-          next_state                 = position.level_two ? 2'd2 : 2'd3;
-        end else begin
-          level                      = '0;
-          nonzero                    = 1'b0;
-          delta                      = '0;
-          rate                       = rate_zero;
-          next_state                 = {1'b0, state[1]};
+        assign upper = position.pick_upper[q];
+        assign lower = position.pick_lower[q];
+
+        assign rate_zero = rate_entry(thread_word[p_thread[side]], 4 * q);
+        assign rate_one  = rate_entry(thread_word[p_thread[side]], 4 * q + 1);
+        assign rate_base = rate_entry(thread_word[p_thread[side]], 4 * q + 2);
+
+        always_comb begin
+          if (upper) begin
+            level      = position.upper_level;
+            nonzero    = 1'b1;
+            delta      = position.upper_zero;
+            rate       = position.level_one ? rate_one : rate_base;
+            next_state = position.level_one ? 2'd2 : 2'd3;
+          end else if (lower) begin
+            level      = position.lower_level;
+            nonzero    = 1'b1;
+            delta      = position.lower_zero;
+            rate       = position.level_two ? rate_one : rate_base;
+            next_state = position.level_two ? 2'd2 : 2'd3;
+          end else begin
+            level      = '0;
+            nonzero    = 1'b0;
+            delta      = '0;
+            rate       = rate_zero;
+            next_state = {1'b0, 1'(q / 2)};
+          end
         end
+
+        assign choice[q].level   = level;
+        assign choice[q].nonzero = nonzero;
+        assign choice[q].cost    = CHOICE_BITS'(delta) + $signed({1'b0, rate});
+        assign choice_next[q]    = next_state;
       end
 
-      assign chosen[side][slot].level   = level;
-      assign chosen[side][slot].nonzero = nonzero;
-      assign chosen[side][slot].cost    = CHOICE_BITS'(delta) + $signed({1'b0, rate});
-      assign state_chain[slot + 1]      = next_state;
+      assign chosen[side][slot]    = choice[state_chain[slot]];
+      assign state_chain[slot + 1] = choice_next[state_chain[slot]];
     end
 
     assign state_out[side] = state_chain[2];
