@@ -81,11 +81,38 @@ The next paths are the coefficient input's: ``coef_first`` reaches
 gate that clocks ``start_qp`` is 71 ps late because its 156 registers lie in
 two places 265 um apart. Engine 0's decision stage misses by up to 46 ps.
 
-3. Not run
+3. First pass of the router, as a probe
+=======================================
+
+The router's first pass ran on a copy of R7's database, outside the flow,
+with the stage's settings of R5 (``DETAILED_ROUTE_END_ITERATION = 0``, no
+antenna repair after it) on 10 threads. It left 33,044 violations against
+R5's 34,763, in 50 minutes against 70, at a peak of 45.9 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33044.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    433      0    211      0    134      0     14      0
+   EOL                  0   1252      0    164      0    169      0     13      0     15      0      2
+   Metal Spacing       81    667      0   1656      0    786      0    118      0     64      0      6
+   Recheck             37   6849      0   4232      0   1145      0    174      0     44      0      5
+   Short                0   1903     64    445     25    714     24     86     12    233      3      2
+   eolKeepOut           0   9651      0    644      0    800      0     60      0    101      0      6
+   [INFO DRT-0267] cpu time = 07:56:12, elapsed time = 00:50:03, memory = 43503.45 (MB), peak = 45855.25 (MB)
+
+M2 still holds 20,322 of them, with the end-of-line keep-outs (9,651) as
+the largest class. The smaller scan enable leaves and the grid changed
+little there: the keep-outs sit at the pins of the complex cells OA211x2,
+AO221x1 and AO32x1, whose M1 input pins lie side by side
+(``runs/drt_study.rst``), and those cells come from synthesis. Keeping them
+out of the netlist needs a new synthesis and was not tried.
+
+4. Not run
 ==========
 
-Detailed routing of R7 has not been run in the flow. A first pass was
-started on a copy of R7's database as a probe (section 4, if reached). No
-sign-off check has run on R7. Hold at global route is +13.4 ps against a
-margin of 15 ps. The tree targets and clock-pin slew at TT were not read on
-R7's parasitics.
+Detailed routing of R7 has not been run in the flow, and no sign-off check
+has run on R7. Hold at global route is +13.4 ps against a margin of 15 ps.
+The tree targets and clock-pin slew at TT were not read on R7's parasitics.
+R7's netlist is that of the RTL frozen at ``5c9b96d``; the decision-stage
+change made after it (commit f61a98d) has not been through the flow.
