@@ -50,8 +50,8 @@ on the SRAMs' typical-only views, derated by 10%, and are estimates.
 | 32x32 latency and interval, 8 lanes | 160 cycles | 158 and 130 cycles | `tests/lanes.sh 8` | met |
 | SLVT share | 35% of cells | 19.0% of 154,992 cells at global route; 20.3% final | R7, R5 | met |
 | Scan | 16 chains shift on the final netlist | 16 chains, 0 mismatches | R5 final | met |
-| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis; 154,992 at global route, 11,297 of them hold buffers | S4, R7 | met |
-| Utilization | 46% at the floorplan | 46.55% after placement; 49.2% final | P7, R5 | met |
+| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis of the frozen RTL, 137,330 with the present RTL; 154,992 at global route (frozen RTL), 11,297 of them hold buffers | S4, CI flow, R7 | met |
+| Utilization | 46% at the floorplan (+-1) | 46.91% at the floorplan with the present RTL (137,330 cells at synthesis); 46.55% after placement of the frozen RTL; 49.2% final | CI flow, P7, R5 | met |
 | Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
 | Region density | within 10 points of the block | west end 31.0% against 42.2% | P6 | open |
 | Bench coverage | 90% of lines and branches | 100% of lines (784), 100% of branches (371) | sign-off on the present RTL and bench | met |
