@@ -392,7 +392,9 @@ three 15-bit squarers, about 6,700 cells of logic besides its flops. Each
 engine forms the exact cost differences of the candidates in all four
 incoming states for four positions a cycle, about 27,400 cells of logic.
 Scan replacement, the clock tree and timing repair bring the final database
-of run R5 to 152,693 cells.
+of run R5 to 152,693 cells. The decision-stage change made after the freeze
+(section 5) forms each position's cost in all four incoming states and adds
+4,640 cells: the present RTL synthesizes to 137,330 cells.
 
 4. Clocks, resets and modes
 ===========================
