@@ -177,9 +177,20 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # threads and the second about 100, at a peak of 46.6 GB. The router's
 # memory follows the routed area, not the threads: at 4 threads it ran about
 # 2 GB below 10 threads at the same point of the first pass, at half the
-# speed. The stage keeps 10 threads (ROUTE_CORES in flow.mk).
+# speed. The stage runs 12 threads (ROUTE_CORES in flow.mk) of the 15 cores.
 export DETAILED_ROUTE_END_ITERATION = 64
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The post-route ECO (eco.tcl) times the flow's own extraction, which gave
+# the same parasitics as sign-off's on R5's database, so its margins only
+# cover the difference between the two timers' settings. Setup is repaired
+# below 2 ps at the slow corner and hold below 3 ps at the fast one.
+export RDOQ_ECO_SETUP_MARGIN = 2
+export RDOQ_ECO_HOLD_MARGIN  = 3
 
 # ----------------------------------------------------------------------------
 # Final

@@ -8,7 +8,7 @@ RDOQ_RTL_DIR  ?= $(RDOQ_ROOT)/rtl
 FLOW_CONFIG   ?= $(RDOQ_FLOW_DIR)/config.mk
 FLOW_WORK     ?= $(RDOQ_ROOT)/build/flow
 FLOW_CORES    := 8
-ROUTE_CORES   := 10
+ROUTE_CORES   := 12
 
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/rdoq/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/rdoq/base
@@ -18,7 +18,13 @@ FLOW_PYTHON  ?= python3
 
 # DFFHQx4 has no scan twin. The platform sets this list unconditionally, so
 # the flow gives it on the command line.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# AO221, AO32 and OA211 are kept out of synthesis and repair: their inputs
+# are M1 fingers side by side at the gate pitch, 58 to 94 nm tall, and in
+# R5's first routing pass those cells (6% of the instances) carried 47% of
+# the M2 end-of-line keep-outs and 48% of the end-of-line spacings
+# (runs/drt_study.rst, section 2.3). Both drives share the pin geometry.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+                AO221x*_ASAP7* AO32x*_ASAP7* OA211x*_ASAP7*
 
 ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
         DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
@@ -26,7 +32,7 @@ ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
         DONT_USE_CELLS='$(FLOW_DONT_USE)'
 STAGE = $(FLOW_PYTHON) $(RDOQ_FLOW_DIR)/stage.py --stamps $(FLOW_STAMPS) --config $(FLOW_CONFIG)
 
-.PHONY: synth floorplan global-place place cts global-route route final gds flow layout-picture feed-points ci-flow check-floorplan check-floorplan-fails
+.PHONY: synth floorplan global-place place cts global-route route eco final gds flow layout-picture feed-points ci-flow check-floorplan check-floorplan-fails
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -97,15 +103,32 @@ global-route: cts
 route: global-route
 	$(STAGE) route --after global-route \
 	  --sections 'Detailed routing' \
+	  --outputs $(FLOW_RESULTS)/5_3_fillcell.odb \
+	  -- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+
+# The post-route ECO writes 5_route.odb, the database that the final stage
+# reads: extraction of the routed database in a session of its own, timing
+# repair with incremental global and detailed routing where setup or hold
+# miss their margins, and extraction of the result (eco.tcl)
+ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco_extract.tcl
+
+eco: route
+	$(STAGE) eco --after route \
+	  --inputs $(RDOQ_FLOW_DIR)/eco.tcl $(RDOQ_FLOW_DIR)/eco_common.tcl $(RDOQ_FLOW_DIR)/eco_extract.tcl \
+	           $(RDOQ_FLOW_DIR)/repair_cells.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
+	  --sections 'ECO' \
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-	  -- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- sh -c "rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc && \
+	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_LABEL=before && \
+	            $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract ECO_DB=5_route.odb ECO_SPEF=5_5_eco_after.spef ECO_LABEL=after"
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
-final: route
-	$(STAGE) final --after route \
+final: eco
+	$(STAGE) final --after eco \
 	  --sections 'Final' \
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def \
 	  -- $(ORFS) do-finish
