@@ -18,13 +18,15 @@ FLOW_PYTHON  ?= python3
 
 # DFFHQx4 has no scan twin. The platform sets this list unconditionally, so
 # the flow gives it on the command line.
-# AO221, AO32 and OA211 are kept out of synthesis and repair: their inputs
-# are M1 fingers side by side at the gate pitch, 58 to 94 nm tall, and in
-# R5's first routing pass those cells (6% of the instances) carried 47% of
-# the M2 end-of-line keep-outs and 48% of the end-of-line spacings
-# (runs/drt_study.rst, section 2.3). Both drives share the pin geometry.
+# AO221 and AO32 are kept out of synthesis and repair: their inputs are M1
+# fingers side by side at the gate pitch, 94 nm tall, and in R5's first
+# routing pass they had 31 to 95 M2 violations per 100 cells against 1.5 for
+# NAND2x1 (runs/drt_study.rst, section 2.3). Both drives share the pin
+# geometry. OA211x2, the third such cell, stays: without it synthesis mapped
+# its function to larger cells and the floorplan's utilization rose from
+# 46.9% to 47.5%, past its target of 46 +- 1 (runs/route_r8.rst).
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
-                AO221x*_ASAP7* AO32x*_ASAP7* OA211x*_ASAP7*
+                AO221x*_ASAP7* AO32x*_ASAP7*
 
 ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
         DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
