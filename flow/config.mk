@@ -125,6 +125,11 @@ export HOLD_SLACK_MARGIN  = 15
 export RDOQ_GATE_BALANCE  = 1
 export RDOQ_GATE_BALANCE_TOLERANCE = 10
 
+# A late branch's gate is moved up the tree only onto a net whose driver lies
+# within this many um. Further moves in R7 left gates' clock pins 130 to
+# 210 um from their driver, at 400 to 500 ps of slew at TT.
+export RDOQ_GATE_BALANCE_REACH = 40
+
 # A BUFx12 tree in the flops' Vt; the wire estimate follows the layer the
 # tree is routed on (cts_pre.tcl)
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L

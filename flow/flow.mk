@@ -84,7 +84,7 @@ place: global-place
 
 cts: place
 	$(STAGE) cts --after place \
-	  --inputs $(RDOQ_FLOW_DIR)/cts_build.tcl $(RDOQ_FLOW_DIR)/cts_pre.tcl $(RDOQ_FLOW_DIR)/clock_trunk.tcl $(RDOQ_FLOW_DIR)/cts.tcl $(RDOQ_FLOW_DIR)/gate_balance.tcl \
+	  --inputs $(RDOQ_FLOW_DIR)/cts_build.tcl $(RDOQ_FLOW_DIR)/cts_pre.tcl $(RDOQ_FLOW_DIR)/clock_trunk.tcl $(RDOQ_FLOW_DIR)/clock_relocate.tcl $(RDOQ_FLOW_DIR)/cts.tcl $(RDOQ_FLOW_DIR)/gate_balance.tcl \
 	           $(RDOQ_FLOW_DIR)/scan_reorder.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl $(RDOQ_FLOW_DIR)/repair_cells.tcl \
 	  --sections 'Clock tree and timing repair' \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \

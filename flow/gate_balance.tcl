@@ -26,6 +26,7 @@ namespace eval ::gate_balance {
   variable cell BUFx2_ASAP7_75t_R
   variable tolerance [expr {[info exists ::env(RDOQ_GATE_BALANCE_TOLERANCE)] ? $::env(RDOQ_GATE_BALANCE_TOLERANCE) : 10.0}]
   variable most 8
+  variable reach [expr {[info exists ::env(RDOQ_GATE_BALANCE_REACH)] ? $::env(RDOQ_GATE_BALANCE_REACH) : 40.0}]
   variable count 0
 
   # Clock input of a branch head: a clock gate or a register tap
@@ -117,6 +118,15 @@ namespace eval ::gate_balance {
       if {[$candidate isInputSignal]} { set input $candidate; break }
     }
     if {$input eq "NULL" || [$input getNet] eq "NULL"} { return {} }
+    # A gate is not hung on a net whose driver lies further away than
+    # RDOQ_GATE_BALANCE_REACH um: in R7 moves onto the trunk left gates'
+    # clock pins 130 to 210 um from their driver, at 400 to 500 ps of slew
+    set upper [[$input getNet] getFirstOutput]
+    if {$upper eq "NULL"} { return {} }
+    variable reach
+    lassign [$iterm getAvgXY] ok gx gy
+    lassign [[$upper getInst] getLocation] ux uy
+    if {abs($gx - $ux) + abs($gy - $uy) > $reach * [$block getDbUnitsPerMicron]} { return {} }
     $iterm disconnect
     $iterm connect [$input getNet]
     return [list [$net getName] [$buffer getName]]
@@ -180,7 +190,7 @@ namespace eval ::gate_balance {
           dict set moved $gate [concat $undo [list $off]]
           utl::report [format "  late   %-40s %3d registers, mean %.1f ps (%+.1f): clock pin one buffer up" $gate $n $mean $off]
         } else {
-          utl::report [format "  late   %-40s %3d registers, mean %.1f ps (%+.1f): no buffer above, left" $gate $n $mean $off]
+          utl::report [format "  late   %-40s %3d registers, mean %.1f ps (%+.1f): no buffer above within reach, left" $gate $n $mean $off]
         }
       }
       utl::report "Gate balance pass $pass: $added buffers added, [dict size $moved] clock pins moved up"
