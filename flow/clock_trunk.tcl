@@ -40,13 +40,13 @@ proc trunk_buffer {name input x y} {
 # ----------------------------------------------------------------------------
 
 set registers [dict create]
-set gates     [dict create]
+set ::rdoq_trunk_gates {}
 foreach iterm [$clock getITerms] {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] ok x y
   set column [expr {min($columns - 1, max(0, int(($x - $left) / $width)))}]
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    dict lappend gates $column $iterm
+    lappend ::rdoq_trunk_gates [$inst getName]
   } else {
     set half [expr {$y < $split_y ? "south" : "north"}]
     dict lappend registers "$column $half" $iterm
@@ -96,8 +96,7 @@ while {[llength $level] < $columns} {
 # Taps
 # ----------------------------------------------------------------------------
 
-# Register taps sit at the centroid of their registers, gate taps beside the
-# column buffer
+# Register taps sit at the centroid of their registers
 set ::rdoq_clock_nets {}
 foreach node $level {
   lassign $node column last net x
@@ -117,14 +116,48 @@ foreach node $level {
     }
     lappend ::rdoq_clock_nets [$tap getName]
   }
-  # The column's clock gates in groups of at most RDOQ_TRUNK_GATES by height,
-  # each on a gate tap of its own at the group's centroid
-  if {[dict exists $gates $column]} {
-    set ranked {}
-    foreach iterm [dict get $gates $column] {
-      lassign [$iterm getAvgXY] ok gate_x gate_y
-      lappend ranked [list $gate_y $gate_x $iterm]
+}
+
+# ----------------------------------------------------------------------------
+# Gate taps
+# ----------------------------------------------------------------------------
+
+# Each column's clock gates by half of the strip, in groups of at most
+# RDOQ_TRUNK_GATES by height, each on a gate tap of its own at the group's
+# centroid. Without the halves, one tap drove ten gates 86 um apart in
+# height at up to 102 ps of slew at TT (trial C13). The builder moves
+# the clock gates towards their registers (281 of 290 by more than 5 um in
+# R8, up to 123 um), which left gate taps driving gates 100 to 140 um apart
+# at up to 282 ps of slew at TT. cts_build.tcl therefore calls this again
+# after the builder, which rebuilds the taps from where the gates then lie.
+set ::rdoq_column_nets {}
+foreach node $level {
+  lassign $node column last net x
+  dict set ::rdoq_column_nets $column $net
+}
+
+proc gate_taps {} {
+  upvar #0 block block buffer buffer columns columns left left width width split_y split_y
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_tap_\d+_(south|north)_gates_\d+$} [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
     }
+  }
+  set gates [dict create]
+  foreach name $::rdoq_trunk_gates {
+    set iterm [[$block findInst $name] findITerm CLK]
+    lassign [$iterm getAvgXY] ok x y
+    set column [expr {min($columns - 1, max(0, int(($x - $left) / $width)))}]
+    set half [expr {$y < $split_y ? "south" : "north"}]
+    dict lappend gates "$column $half" [list $y $x $iterm]
+  }
+  set taps 0
+  set span 0
+  dict for {key ranked} $gates {
+    lassign $key column half
+    set net [dict get $::rdoq_column_nets $column]
     set ranked [lsort -integer -index 0 $ranked]
     set groups [expr {int(ceil(double([llength $ranked]) / $::env(RDOQ_TRUNK_GATES)))}]
     set size [expr {int(ceil(double([llength $ranked]) / $groups))}]
@@ -138,14 +171,23 @@ foreach node $level {
         set sum_y [expr {$sum_y + $gate_y}]
       }
       set count [llength $members]
-      set tap [trunk_buffer "clk_tap_${column}_gates_$group" $net \
+      set tap [trunk_buffer "clk_tap_${column}_${half}_gates_$group" $net \
         [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
       foreach member $members {
-        [lindex $member 2] connect $tap
+        set iterm [lindex $member 2]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $tap
       }
+      set span [expr {max($span, [lindex $members end 0] - [lindex $members 0 0])}]
+      incr taps
     }
   }
+  utl::report [format "Gate taps: %d, tallest group %.1f um" $taps [expr {double($span) / [$block getDbUnitsPerMicron]}]]
 }
+
+gate_taps
 
 # Trees below the clock gates and for cfg_clk
 foreach inst [$block getInsts] {

@@ -36,6 +36,7 @@ source $::env(RDOQ_FLOW_DIR)/clock_trunk.tcl
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) {*}$::env(RDOQ_CTS_ARGS) \
   -clk_nets [join $::rdoq_clock_nets " "]
+gate_taps
 source $::env(RDOQ_FLOW_DIR)/clock_relocate.tcl
 
 # ----------------------------------------------------------------------------

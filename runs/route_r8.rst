@@ -40,3 +40,70 @@ area rose by 1.3% and utilization passed 47%. Without AO221 and AO32 (1,937
 instances) the area rose by 15 um2. The flow keeps AO221 and AO32 out
 (S5a); OA211x2, whose 58 nm C pin is the shortest of the three, stays in
 the netlist.
+
+2. Placement (P8)
+=================
+
+S5a's netlist was placed with the flow of commit 99580af. The run was
+repeated from synthesis with commit 4d6d017, whose changes lie in the tree
+stage only, and gave the same cell count and timing. The placement report
+(``reports/3_place_timing.rpt``, ideal clocks, placement parasitics) reads:
+
+.. code-block:: text
+
+   cells        143497, 19798.9 um2 with taps
+   utilization  47.53 %
+   slow max: worst -23.2 ps, total -158.1 ps, 15 failing endpoints
+     g_engine[0].u_engine         worst    -23.2 ps  total     -151.7 ps  endpoints     13
+   fast min: worst -8.8 ps, total -535.9 ps, 121 failing endpoints
+
+The misses are the engines' ``d_chosen`` registers, so the decision stage
+that the RTL change rebuilt still sets the worst path, now by 23 ps where
+R7's placement missed by 20.9 ps on ideal clocks. Global placement took
+13.7 minutes on 8 threads, and synthesis to the placed database about 35
+minutes.
+
+3. Clock tree (C13 of R8, trial C13t)
+=====================================
+
+R7's tree gave 731 of 20,829 clock pins over the 60 ps slew limit at TT (a
+probe on R7's global-route database, TT views, placement parasitics). Two
+causes were found there. Gate balance had hung clock gates on trunk nets
+130 to 214 um long (``u_coef_in/u_write_gate`` at 496 ps), and the builder
+had left leaf buffers 60 to 80 um from their registers (a BUFx12 at 377.8,
+51.6 um driving 24 registers at x 294 to 317 um, 245 ps). Commit 4d6d017
+moves every builder buffer to the centre of its loads, leaves first, and
+lets gate balance move a gate's clock pin only onto a net driven within 40
+um. R8's tree stage then read:
+
+.. code-block:: text
+
+   Clock buffers moved to their loads' centre: 1169 of 2001 (farthest 78.4 um away)
+   Gate balance result: branch means from -16.6 to +54.5 ps of the register mean 491.1 ps, 109 branches outside 10 ps
+   TT clock pins 20833, over 60 ps: 30, worst 282.1 {g_lane[2].u_lane/g_stage[9].u_gate/u_icg/CLK}
+
+27 of the 30 were clock gates. The trunk's gate taps are placed at the
+centroid of their gates as placed, but the builder moves the clock gates
+towards their registers: 281 of 290 moved by more than 5 um between the
+placed database and the tree, up to 123 um. ``clk_tap_4_gates_1`` at
+(142.0, 28.6) thus drove seven gates from x 117 to 254 um. The gate taps
+are now rebuilt after the builder from where the gates lie, by column and
+by half of the strip, in groups of at most 12 (clock_trunk.tcl). Trial C13t
+ran the tree stage up to its repair on R8's placement with the change:
+
+.. table:: Clock-pin slew at TT, estimated parasitics
+
+   ==========================  ========  ================  =============
+   Tree                        Over 60   Worst (ps)        Tallest group
+   ==========================  ========  ================  =============
+   R7                          731       496 (gate)        n/a
+   R8 (C13)                    30        282 (gate)        n/a
+   C13t, taps by column        18        102 (gate)        86.0 um
+   C13t, taps by column, half  2         69.2 (register)   31.4 um
+   ==========================  ========  ================  =============
+
+The two left are ``u_coef_in/start_qp`` registers on a leaf of the
+coefficient input's write gate, whose seven registers lie 167 to 295 um
+apart along the south edge beside their ports. C13t stops before gate
+balance and repair, so its timing is not given; the full stage has not
+been run with the change.
