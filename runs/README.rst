@@ -45,6 +45,13 @@ its own extraction; its detailed route ran the router's first pass only.
    C9    tree         4      (10)        n/a         n/a         n/a       n/a    n/a         clock_tree_c10.rst
    C10   tree         4      -39.4 (11)  -2.66       +12.2       n/a       n/a    n/a         clock_tree_c10.rst
    R7    route        4      -57.7       -4.30       +13.4       0         (12)   n/a         route_r7.rst
+   S5    synthesis    4      n/a         n/a         n/a         n/a       n/a    23,228      route_r8.rst
+   S5a   synthesis    4      n/a         n/a         n/a         n/a       n/a    22,941      route_r8.rst
+   S5c   synthesis    4      n/a         n/a         n/a         n/a       n/a    23,151      route_r8.rst
+   P8    placement    4      -23.2       -0.16       -8.8        (2)       n/a    19,799      route_r8.rst
+   C13   tree         4      -0.1 (11)   n/a         n/a         n/a       n/a    n/a         route_r8.rst
+   C13t  tree         4      n/a         n/a         n/a         n/a       n/a    n/a         route_r8.rst
+   R8    route        4      -48.7       -1.14       +5.0        0         (13)   n/a         route_r8.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -75,6 +82,9 @@ enable of a clock gate marked do-not-touch.
 (11) After setup repair, before hold repair.
 
 (12) Detailed routing not run in the flow; see the record.
+
+(13) Stopped when global route was saved: the setup miss was beyond the
+30 ps at which detailed routing is started.
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
 standard cells with taps (P rows), or of the final standard cells (R5f). P1r is P1 again from its global

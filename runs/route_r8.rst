@@ -107,3 +107,47 @@ coefficient input's write gate, whose seven registers lie 167 to 295 um
 apart along the south edge beside their ports. C13t stops before gate
 balance and repair, so its timing is not given; the full stage has not
 been run with the change.
+
+4. Global route (R8)
+====================
+
+R8's tree stage repaired setup to -0.1 ps on placement parasitics and added
+7,845 hold buffers (R7: 11,297 at the end of global route). Global route
+then read, after its own repair (``logs/5_1_grt.log``):
+
+.. code-block:: text
+
+   M2              602137        359426           59.69%             0 /  0 /  0
+   M4             1159732        589768           50.85%             0 /  0 /  0
+   Total          6374788       1987421           31.18%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 558 hold buffers.
+   SLVT cells: 26316 of 155815 (16.9%), limit 34%
+   tns max -1136.5
+   wns max -48.7
+   worst slack min 5.0
+
+The worst path runs from an engine 0 decision register on tap
+``clk_tap_6_south`` to ``d_chosen[34]`` on ``clk_tap_7_north``. Its logic
+takes 960.5 ps from the launching clock pin, of which three repair buffers
+take 69 ps and one AOI221x1 driving 11.4 fF takes 82.5 ps at 171.6 ps of
+slew. The launch tap carries four gate-balance buffers and the capture tap
+three, and the launch clock arrives at 539.5 ps against 470.0 ps at the
+capture, so 69.5 ps of the 48.8 ps miss are skew in the direction that
+hurts. R8's gate balance overshot in its third pass (branch means from
+-16.6 to +54.5 ps of the register mean). Detailed routing was not started
+on R8, since the miss is beyond the 30 ps at which a route is begun; the
+run was stopped when its global-route stage had been saved.
+
+.. table:: R8 against R7 at global route (SS setup, FF hold)
+
+   ==============================  ==========  ==========
+   Figure                          R7          R8
+   ==============================  ==========  ==========
+   WNS (ps)                        -57.7       -48.7
+   TNS (ns)                        -4.30       -1.14
+   Hold (ps)                       +13.4       +5.0
+   Overflow                        0           0
+   Cells                           154,992     155,815
+   Hold buffers                    11,297      8,403
+   Clock pins over 60 ps at TT     731         30
+   ==============================  ==========  ==========
