@@ -20,26 +20,26 @@ beside their rate tables and the lanes and the network between them.
 `runs/route_r5.rst`, flow of commit `4e99ed6`): its detailed route ran the
 router's first pass only, and it fails routing, DRC, LVS, setup, a little
 hold, slew, clock-pin slew and IR drop. Every miss stands in
-`signoff/pending` with its figure. The flow has since been rebuilt around
-the clock tree and the repair causes: run R7 (flow of commit `19940fd`)
-reaches global route with setup at -57.7 ps and TNS -4.30 ns at SS, against
-R5's -162.8 ps and -21.2 ns, with no overflow, but has not been detail-routed
-or signed off. The RTL was frozen at commit `5c9b96d` and changed once after
-R7, in the engines' decision stage, for the setup miss that R7 traced to
-logic depth; no flow run has used the changed RTL yet. Timing figures rest
-on the SRAMs' typical-only views, derated by 10%, and are estimates.
+`signoff/pending` with its figure. The present RTL (the engines' decision
+stage changed after R7) has since been taken through the rebuilt clock tree
+to global route in run R9 (`runs/route_r9.rst`, flow of commit `84b52e6`):
+setup -26.8 ps and TNS -0.94 ns at SS, hold +14.6 ps at FF, no overflow,
+37 of 38 tree targets met at SS and all 38 at FF, 12 clock pins over the
+60 ps slew limit at TT against R5's 137. R9's detailed route, the post-route
+ECO and a whole sign-off run on it have not been completed. Timing figures
+rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | sign-off: WNS -122.8 ps, 369 endpoints, TNS -9.27 ns; global route: WNS -57.7 ps, TNS -4.30 ns | R5 sign-off, R7 | open |
-| Hold | 0 ps at every corner | sign-off: -7.1 ps at FF, 17 endpoints; global route: +13.4 ps | R5 sign-off, R7 | open |
+| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | global route: WNS -26.8 ps, TNS -0.94 ns (R9); sign-off: WNS -122.8 ps, 369 endpoints, TNS -9.27 ns (R5) | R9, R5 sign-off | open |
+| Hold | 0 ps at every corner | global route: +14.6 ps at FF, 6,455 hold buffers (R9); sign-off: -7.1 ps at FF, 17 endpoints (R5) | R9, R5 sign-off | open |
 | Port registers | within the locked bound of the mean arrival | -31.2 to +36.9 ps at SS on the functional ports, -48.4 to +43.7 ps with scan; sign-off passes | R5 | met |
-| Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | insertion 478.4 ps; 5 of 38 targets missed at SS (coefficient input spread 144 ps, output 76 ps, coefficient input to lanes -20 to -26 ps) | C10 | open |
-| Clock-pin slew | 60 ps at TT | 122.7 ps, 137 of 20,532 pins (not measured on C10) | R5 | open |
-| Slew | Liberty's and the SDC's limits | 711 pins over at SS, worst 497 ps; 692 of them on scan enable leaves, now capped at 64 pins | R5 | open |
-| Global route | no overflow on M2 to M7 | no overflow | R7 | met |
+| Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | insertion 440.7 ps at SS, 264.2 ps at FF; 1 of 38 targets missed at SS (engine 1 spread 61.7 ps), none at FF | R9 tree | open |
+| Clock-pin slew | 60 ps at TT | 12 of 20,833 pins over, worst 75.0 ps (probe on the tree, TT views, estimated parasitics); trial C14: 3 pins, worst 69.2 ps; sign-off on R5: 137 pins, 122.7 ps | R9 tree, C14, R5 | open |
+| Slew | Liberty's and the SDC's limits | no slew, load or fanout violation at SS on R8's global route (probe, estimated parasitics); sign-off on R5: 711 pins over, worst 497 ps | R8, R5 | open |
+| Global route | no overflow on M2 to M7 | no overflow, M2 at 59.3% of its tracks | R9 | met |
 | Detailed route, DRC | routed, DRC clean | first pass only: 34,763 violations (R5), 33,044 (probe on R7); 17 of 20 judged DRC rules fail (R5) | R5, R7 | open |
 | LVS | clean | 1,542 shorts | R5 | open |
 | Static IR drop | 1.5% per rail (block share of 3%) | sign-off on R5: VSS 2.54%, VDD 2.20%; present grid rebuilt on a copy of R5: VSS 0.96%, VDD 0.76% | R5 | open |
@@ -48,10 +48,10 @@ on the SRAMs' typical-only views, derated by 10%, and are estimates.
 | 32x32 latency, 4 lanes | 288 cycles | 285 cycles | bench `test=workload` | met |
 | 32x32 interval, 4 lanes | 288 cycles | 258 cycles | bench `test=workload` | met |
 | 32x32 latency and interval, 8 lanes | 160 cycles | 158 and 130 cycles | `tests/lanes.sh 8` | met |
-| SLVT share | 35% of cells | 19.0% of 154,992 cells at global route; 20.3% final | R7, R5 | met |
+| SLVT share | 35% of cells | 16.9% of 153,243 cells at global route; 20.3% final (R5) | R9, R5 | met |
 | Scan | 16 chains shift on the final netlist | 16 chains, 0 mismatches | R5 final | met |
-| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis of the frozen RTL, 137,330 with the present RTL; 154,992 at global route (frozen RTL), 11,297 of them hold buffers | S4, CI flow, R7 | met |
-| Utilization | 46% at the floorplan (+-1) | 46.91% at the floorplan with the present RTL (137,330 cells at synthesis); 46.55% after placement of the frozen RTL; 49.2% final | CI flow, P7, R5 | met |
+| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis of the frozen RTL; 137,433 with the present RTL and AO221 and AO32 kept out (S5a), 153,243 at global route | S4, S5a, R9 | met |
+| Utilization | 46% at the floorplan (+-1) | 46.93% at the floorplan with the present RTL (S5a); 47.53% after placement (P8); 49.2% final (R5) | S5a, P8, R5 | met |
 | Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
 | Region density | within 10 points of the block | west end 31.0% against 42.2% | P6 | open |
 | Bench coverage | 90% of lines and branches | 100% of lines (784), 100% of branches (371) | sign-off on the present RTL and bench | met |
@@ -59,27 +59,24 @@ on the SRAMs' typical-only views, derated by 10%, and are estimates.
 
 ## Open items
 
-- Detailed routing to zero violations has not been run. The router keeps a
-  saved route's wires but spends three idle passes after every restart
-  (`runs/drt_study.rst`), so the route runs in one stage and needs a working
-  session of its own, and synthesis to global route takes about 2.5 hours
-  more. Two thirds of the first-pass violations lie on M2 (R5 21,861; a
-  probe on R7 20,322 of 33,044, in 50 minutes at a peak of 45.9 GB), most of
-  them end-of-line keep-outs at three complex cells (OA211x2, AO221x1,
-  AO32x1) whose input pins lie side by side, and shorts over the scan flops.
-  Keeping those cells out of synthesis has not been tried.
-- Setup: R7 misses by 57.7 ps at global route. The engine's decision stage
-  needed 965 ps of logic against 952 ps (`runs/route_r7.rst`); the RTL now
-  forms each position's choice for all four incoming states before the
-  chain selects, which the flow has not yet timed. The coefficient input's
-  write gate clocks registers 265 um apart, its branch is 71 ps late, and
-  its port paths carry six hold buffers.
-- Hold: 11,297 hold buffers at R7 (margin 15 ps), against 7,712 in R5 (10
-  ps); most are owed to skew between launch and capture. No hold or setup
-  ECO on a routed database has been written.
-- Clock tree: the trunk and branch balance meet the spread and skew targets
-  for the engines, lanes, network and tables at SS; the coefficient input and
-  output miss, and at FF ten targets miss, since the balance is made at SS.
+- Detailed routing to zero violations has not been completed. The router
+  keeps a saved route's wires but spends three idle passes after every
+  restart (`runs/drt_study.rst`), so the route runs in one stage and needs
+  a working session of its own; synthesis to global route takes about 2.5
+  hours. AO221 and AO32, whose side-by-side input fingers carried many of
+  R5's M2 end-of-line violations, are now kept out of synthesis (S5a).
+  R9's route was started on 12 threads (`runs/route_r9.rst`).
+- Setup: R9 misses by 26.8 ps at global route, on a coefficient input port
+  path (`coef_ready`), the settle unit's total and engine 0's decision
+  stage. No post-route ECO has run on this design; `make eco` has been
+  tried on a small design only (`runs/eco_trial.rst`).
+- Clock-pin slew: 12 pins over 60 ps at TT on R9's tree, the clock gates
+  that gate balance moved onto a trunk column buffer. Trial C14 keeps gates
+  off nets with eight pins and leaves three: two coefficient input
+  registers on a leaf that spans 128 um along the south edge, and
+  `u_rate1`'s clock pin.
+- Clock tree: R9 misses the engine 1 spread at SS by 1.7 ps; C14 trades it
+  for one engine spread miss at each corner.
 - Repair buffers: the placer's timing-driven repairs keep about 10,000
   buffers on the wide select and operand trees (`u_out/advance_settle`
   reaches 8,625 pins). Placing without them opened setup at -1,842.8 ps
@@ -115,16 +112,17 @@ and one for mutants), the bench at 8 lanes, and the flow through global placemen
 its checks (unconstrained endpoints, unmatched constraints, macro legality,
 supplies, the floorplan and scan targets) and `signoff run --early` on the
 placed database. Each part writes a log in `build/ci/`, and a table of the
-parts ends the command, which fails if any part failed. In a clean clone on
-a machine busy with other runs, `.ci/run` took 47 minutes, set by the flow
-part (mutants 30 minutes, bench and coverage 16, 8 lanes 15).
+parts ends the command, which fails if any part failed. In a clean clone
+of commit `4d6d017` on a machine busy with a tree run, `.ci/run` took 36
+minutes, set by the flow part (flow 36 minutes, mutants 23, coverage,
+bench and 8 lanes 11 each).
 
 | Command | What it does |
 |---|---|
 | `make model-test`, `make cases` | Reference model tests, and regeneration of `tests/cases/` |
 | `make bench`, `make lanes8` | The bench at 4 lanes, and at 8 lanes |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each saved in `build/flow` and redone when its inputs change |
-| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | Clock tree, global and detailed route, final database and GDS (`make flow` runs all) |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | Clock tree, global and detailed route, post-route timing ECO with incremental routing, final database and GDS (`make flow` runs all) |
 | `make signoff` | The whole `signoff run signoff/rdoq.toml`, both modes at every corner, on the routed database, then `make final-checks` and the four reports (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make feed-points`, `make layout-picture` | Feed points of the drop analysis (`signoff/rdoq.sources.toml`), and the layout picture from the final database |
 | `make check-floorplan`, `make regions` | Floorplan targets, region density and boundary wires |
