@@ -130,6 +130,14 @@ export RDOQ_GATE_BALANCE_TOLERANCE = 10
 # 210 um from their driver, at 400 to 500 ps of slew at TT.
 export RDOQ_GATE_BALANCE_REACH = 40
 
+# Nor onto a net that already drives this many pins (R9: twelve loads on a
+# column buffer gave its clock gates 75 ps at TT)
+export RDOQ_GATE_BALANCE_LOADS = 8
+
+# A builder buffer whose registers lie further apart than this (half
+# perimeter, um) is split in two (clock_relocate.tcl)
+export RDOQ_CLOCK_LEAF_SPAN = 60
+
 # A BUFx12 tree in the flops' Vt; the wire estimate follows the layer the
 # tree is routed on (cts_pre.tcl)
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L

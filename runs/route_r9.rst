@@ -79,6 +79,44 @@ leaf of the coefficient input's write gate whose seven registers lie 167 to
 295 um apart, and the clock pin of ``u_rate1`` (63.9 ps), which joins a
 leaf 21 um away. C14 was not taken into R9, which had started its route.
 
+Trial C15 adds two changes to C14 in clock_relocate.tcl. A builder buffer
+whose registers lie more than 60 um apart (half perimeter,
+``RDOQ_CLOCK_LEAF_SPAN``) is split in two along the longer side, again
+until no such buffer is left, and the builder's leaf buffers
+(``clkbuf_leaf_*``), which the relocation had taken last, are now moved
+first, so that each upper buffer goes to the centre of its loads' new
+places. It read:
+
+.. code-block:: text
+
+   Clock buffers split over registers more than 60 um apart: 39
+   Clock buffers moved to their loads' centre: 1222 of 2040 (farthest 134.2 um away)
+   Gate balance result: branch means from -15.8 to +12.0 ps of the register mean 454.1 ps, 40 branches outside 10 ps
+   final |       0 |     681 |       21 |      0 |    45 |    +0.0% |    0.092 |    -1768.3 |        0.0 |      0 |
+   [INFO RSZ-0032] Inserted 6042 hold buffers.
+   TT clock pins 20833, over 60 ps: 1, worst 63.9 u_rate1/u_ram/clk
+   Tree targets at SS: 2 of 38 missed.
+   spread     g_engine[0].u_engine                71.0   60     missed
+   spread     u_coef_in                           68.2   60     missed
+   Tree targets at FF: 1 of 38 missed.
+   spread     u_coef_in                           49.9   40     missed
+
+.. table:: Tree trials on P8's placement (clock-pin slew at TT, targets of section 4.1)
+
+   =====  =========  ==========  =========  =========  ===========
+   Tree   Over 60    Worst (ps)  SS missed  FF missed  Setup (ps)
+   =====  =========  ==========  =========  =========  ===========
+   R9     12         75.0        1          0          -10.5
+   C14    3          69.2        1          1          +0.1
+   C15    1          63.9        2          1          +0.1
+   =====  =========  ==========  =========  =========  ===========
+
+Setup is after the tree stage's repair on placement parasitics. Only the
+bank ``u_rate1``'s clock pin is left over 60 ps; it joins the leaf of a
+register 21 um away (cts_pre.tcl). The split leaves of the coefficient
+input's write gate now spread its registers over 68.2 ps at SS. The flow
+takes C15's tree from commit after R9; no global route has been run on it.
+
 2. Global route
 ===============
 
