@@ -428,13 +428,17 @@ edge, between the coefficient banks and the rate tables. The trunk is a
 binary tree along x only, with equal wire at every level, and ends in one
 buffer per column of 32 um (16 columns). A segment longer than 70 um has a
 repeater at its middle. Each column buffer drives two register taps, one for
-the south and one for the north half of the column, and one gate tap for
-every 12 clock gates of the column. All trunk and tap buffers are
-``BUFx12_ASAP7_75t_L``.
+the south and one for the north half of the column, and gate taps for the
+clock gates in each half, at most 12 to a tap. All trunk and tap buffers
+are ``BUFx12_ASAP7_75t_L``.
 
 Below each register tap the tree builder makes a local tree with leaf
 clusters of at most 20 registers within 30 um. Each clock gate drives a tree
-of its own built the same way. Before the tree each gate takes the flops'
+of its own built the same way. The builder moves the clock gates towards
+their registers, so the gate taps are formed again afterwards from where
+the gates lie. Each builder buffer is then moved to the centre of its
+loads, leaves first, and a buffer whose registers lie more than 60 um apart
+is split in two. Before the tree each gate takes the flops'
 Vt and a drive by its fan-out (``ICGx2`` up to 64 registers, ``ICGx4``
 above). Timing repair never sizes, clones or removes a clock gate. SRAM clock
 pins join the leaf net of the register nearest to them. The tree is
@@ -443,6 +447,8 @@ estimated on M5 and routed on M4 to M7.
 Taps and gates are then balanced at SS to the mean latency of all registers.
 A branch early by more than 10 ps gets a chain of buffers ahead of its tap
 or gate, and a late branch moves one buffer up the tree, in three passes.
+A gate moves up only onto a net whose driver lies within 40 um and which
+drives fewer than eight pins, to keep its clock slew within the limit.
 The SDC is read after this, so that the port delays take their reference
 register from the balanced tree.
 

@@ -37,7 +37,7 @@ rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
 | Hold | 0 ps at every corner | global route: +14.6 ps at FF, 6,455 hold buffers (R9); sign-off: -7.1 ps at FF, 17 endpoints (R5) | R9, R5 sign-off | open |
 | Port registers | within the locked bound of the mean arrival | -31.2 to +36.9 ps at SS on the functional ports, -48.4 to +43.7 ps with scan; sign-off passes | R5 | met |
 | Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | insertion 440.7 ps at SS, 264.2 ps at FF; 1 of 38 targets missed at SS (engine 1 spread 61.7 ps), none at FF | R9 tree | open |
-| Clock-pin slew | 60 ps at TT | 12 of 20,833 pins over, worst 75.0 ps (probe on the tree, TT views, estimated parasitics); trial C14: 3 pins, worst 69.2 ps; sign-off on R5: 137 pins, 122.7 ps | R9 tree, C14, R5 | open |
+| Clock-pin slew | 60 ps at TT | 12 of 20,833 pins over, worst 75.0 ps (probe on the tree, TT views, estimated parasitics); the present flow's tree (trial C15): 1 pin, `u_rate1`'s clock at 63.9 ps; sign-off on R5: 137 pins, 122.7 ps | R9 tree, C15, R5 | open |
 | Slew | Liberty's and the SDC's limits | no slew, load or fanout violation at SS on R8's global route (probe, estimated parasitics); sign-off on R5: 711 pins over, worst 497 ps | R8, R5 | open |
 | Global route | no overflow on M2 to M7 | no overflow, M2 at 59.3% of its tracks | R9 | met |
 | Detailed route, DRC | routed, DRC clean | first pass only: 34,763 violations (R5), 33,044 (probe on R7); 17 of 20 judged DRC rules fail (R5) | R5, R7 | open |
@@ -70,13 +70,14 @@ rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
   path (`coef_ready`), the settle unit's total and engine 0's decision
   stage. No post-route ECO has run on this design; `make eco` has been
   tried on a small design only (`runs/eco_trial.rst`).
-- Clock-pin slew: 12 pins over 60 ps at TT on R9's tree, the clock gates
-  that gate balance moved onto a trunk column buffer. Trial C14 keeps gates
-  off nets with eight pins and leaves three: two coefficient input
-  registers on a leaf that spans 128 um along the south edge, and
-  `u_rate1`'s clock pin.
-- Clock tree: R9 misses the engine 1 spread at SS by 1.7 ps; C14 trades it
-  for one engine spread miss at each corner.
+- Clock tree: R9's tree leaves 12 clock pins over 60 ps at TT, the clock
+  gates that gate balance moved onto a trunk column buffer, and misses the
+  engine 1 spread at SS by 1.7 ps. The flow now keeps gates off nets of
+  eight pins and splits builder buffers whose registers lie more than 60 um
+  apart (trial C15, on R9's placement): one pin is left over, the clock of
+  `u_rate1` at 63.9 ps, and the spreads of engine 0 (71.0 ps) and the
+  coefficient input (68.2 ps) miss at SS. C15's tree has not been taken
+  through global route.
 - Repair buffers: the placer's timing-driven repairs keep about 10,000
   buffers on the wide select and operand trees (`u_out/advance_settle`
   reaches 8,625 pins). Placing without them opened setup at -1,842.8 ps
