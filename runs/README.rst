@@ -52,6 +52,9 @@ its own extraction; its detailed route ran the router's first pass only.
    C13   tree         4      -0.1 (11)   n/a         n/a         n/a       n/a    n/a         route_r8.rst
    C13t  tree         4      n/a         n/a         n/a         n/a       n/a    n/a         route_r8.rst
    R8    route        4      -48.7       -1.14       +5.0        0         (13)   n/a         route_r8.rst
+   R9    route        4      -26.8       -0.94       +14.6       0         (14)   n/a         route_r9.rst
+   C14   tree         4      +0.1 (11)   n/a         n/a         n/a       n/a    n/a         route_r9.rst
+   C15   tree         4      +0.1 (11)   n/a         n/a         n/a       n/a    n/a         route_r9.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -85,6 +88,9 @@ enable of a clock gate marked do-not-touch.
 
 (13) Stopped when global route was saved: the setup miss was beyond the
 30 ps at which detailed routing is started.
+
+(14) 33,331 violations after the router's first pass; the route was cut
+off by the end of its session (see the record).
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
 standard cells with taps (P rows), or of the final standard cells (R5f). P1r is P1 again from its global

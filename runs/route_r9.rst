@@ -150,3 +150,27 @@ Global route with its repair (``logs/5_1_grt.log``):
 
 The miss is within the 30 ps at which detailed routing is started, so R9
 went on to the route stage.
+
+3. Detailed route
+=================
+
+The route stage ran the router with up to 64 passes on 12 threads
+(``logs/5_2_route.log``). Pin access took about 10 minutes and the first
+pass 58 minutes, at a peak of 44.8 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33331.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1209      0    177      0    163      0     17      0     14      0      2
+   Metal Spacing      128    706      0   1655      0    776      0    104      0     75      0      5
+   Recheck             41   7147      0   4155      0   1047      0    241      0    183      0     19
+   Short                0   2075     89    447     38    715     21     63     17    280      1      2
+   eolKeepOut           0   9327      0    666      0    758      0     81      0     48      0      9
+   [INFO DRT-0267] cpu time = 11:03:42, elapsed time = 00:58:12, memory = 42233.96 (MB), peak = 44800.86 (MB)
+
+Keeping AO221 and AO32 out of synthesis did not reduce the M2 end-of-line
+keep-outs: 9,327 against R5's 9,744, and M2 holds 20,465 of the 33,331
+violations against 20,322 of 33,044 in the probe on R7. Those two cells were
+therefore not the main source of them, and the cause of M2's contest is
+still open.
