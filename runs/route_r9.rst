@@ -174,3 +174,18 @@ keep-outs: 9,327 against R5's 9,744, and M2 holds 20,465 of the 33,331
 violations against 20,322 of 33,044 in the probe on R7. Those two cells were
 therefore not the main source of them, and the cause of M2's contest is
 still open.
+
+The second pass was slower. It had reached 70% after 57 minutes, with the
+violation count it reports at its checkpoints down to 16,683 (23,988 at
+40%), when the run was stopped at the end of its session. The router held
+47 GB resident and 6.6 GB of swap by then. No routed database was saved,
+so the ECO stage and sign-off have not run on R9.
+
+.. code-block:: text
+
+    Completing 70% with 16683 violations.
+    elapsed time = 00:57:16, memory = 47009.37 (MB).
+
+At this pace the route alone takes more than the three hours left after
+synthesis to global route in a session, so the passes after the first are
+the next thing to shorten.

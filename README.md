@@ -41,7 +41,7 @@ rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
 | Clock-pin slew | 60 ps at TT | 12 of 20,833 pins over, worst 75.0 ps (probe on the tree, TT views, estimated parasitics); the present flow's tree (trial C15): 1 pin, `u_rate1`'s clock at 63.9 ps; sign-off on R5: 137 pins, 122.7 ps | R9 tree, C15, R5 | open |
 | Slew | Liberty's and the SDC's limits | no slew, load or fanout violation at SS on R8's global route (probe, estimated parasitics); sign-off on R5: 711 pins over, worst 497 ps | R8, R5 | open |
 | Global route | no overflow on M2 to M7 | no overflow, M2 at 59.3% of its tracks | R9 | met |
-| Detailed route, DRC | routed, DRC clean | R9: 33,331 violations after the router's first pass (58 minutes on 12 threads, peak 44.8 GB), route cut off with its session; R5: 34,763 after its first pass, 17 of 20 judged DRC rules fail | R9, R5 | open |
+| Detailed route, DRC | routed, DRC clean | R9: 33,331 violations after the router's first pass (58 minutes on 12 threads, peak 44.8 GB), second pass cut off at 70% with 16,683; R5: 34,763 after its first pass, 17 of 20 judged DRC rules fail | R9, R5 | open |
 | LVS | clean | 1,542 shorts | R5 | open |
 | Static IR drop | 1.5% per rail (block share of 3%) | sign-off on R5: VSS 2.54%, VDD 2.20%; present grid rebuilt on a copy of R5: VSS 0.96%, VDD 0.76% | R5 | open |
 | Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists) | R5 | met |
@@ -68,8 +68,10 @@ rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
   R5's M2 end-of-line violations, are now kept out of synthesis (S5a).
   R9's route ran its first pass to 33,331 violations in 58 minutes on 12
   threads, 20,465 of them on M2 with 9,327 end-of-line keep-outs, as many
-  as before the ban, and was cut off with its session in a later pass
-  (`runs/route_r9.rst`). The cause of M2's contest is open.
+  as before the ban. Its second pass reached 70% in 57 minutes at 16,683
+  violations, at 47 GB and 6.6 GB of swap, and was cut off with its
+  session (`runs/route_r9.rst`). The cause of M2's contest is open, and the
+  route does not yet fit in a session after synthesis to global route.
 - Setup: R9 misses by 26.8 ps at global route, on a coefficient input port
   path (`coef_ready`), the settle unit's total and engine 0's decision
   stage. No post-route ECO has run on this design; `make eco` has been
