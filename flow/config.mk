@@ -186,11 +186,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # routes again. A new session on a routed database keeps the wires but spends
 # its first three passes repairing nothing, about three hours here
 # (runs/drt_study.rst), so the route is not split into restartable stages and
-# needs a working session of its own. R5's first pass took 70 minutes on 10
-# threads and the second about 100, at a peak of 46.6 GB. The router's
-# memory follows the routed area, not the threads: at 4 threads it ran about
-# 2 GB below 10 threads at the same point of the first pass, at half the
-# speed. The stage runs 12 threads (ROUTE_CORES in flow.mk) of the 15 cores.
+# needs a working session of its own. The router's memory is that of each
+# batch of its workers, not of its threads: R9's first pass peaked at 44.8 GB
+# on 12 threads and 44.6 GB on 14. On jemalloc (flow.mk) the memory is given
+# back between batches, so the stage runs 14 threads (ROUTE_CORES) of the 15
+# cores: the first pass took 51 minutes against 58 on 12 (runs/route_r9.rst).
 export DETAILED_ROUTE_END_ITERATION = 64
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

@@ -8,7 +8,17 @@ RDOQ_RTL_DIR  ?= $(RDOQ_ROOT)/rtl
 FLOW_CONFIG   ?= $(RDOQ_FLOW_DIR)/config.mk
 FLOW_WORK     ?= $(RDOQ_ROOT)/build/flow
 FLOW_CORES    := 8
-ROUTE_CORES   := 12
+ROUTE_CORES   := 14
+
+# The router and the post-route ECO run on jemalloc (Debian's libjemalloc2).
+# With the C library's allocator the router kept the memory of each batch
+# of its workers, 42 GB after R9's first pass and 47 GB with 6.6 GB of swap
+# in its second; with jemalloc the same pass gave the memory back between
+# batches (4.7 GB after the pass, the same 44.6 GB peak) and its pin access
+# took 28% less CPU time (runs/route_r9.rst, R9d). Capping the C library's
+# arenas at four instead doubled pin access on lock contention.
+ROUTE_MALLOC  := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV      = env LD_PRELOAD=$(ROUTE_MALLOC)
 
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/rdoq/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/rdoq/base
@@ -106,7 +116,8 @@ route: global-route
 	$(STAGE) route --after global-route \
 	  --sections 'Detailed routing' \
 	  --outputs $(FLOW_RESULTS)/5_3_fillcell.odb \
-	  -- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+	  -- sh -c "test -f $(ROUTE_MALLOC) || { echo 'route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)'; exit 1; }; \
+	            $(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell"
 
 # The post-route ECO writes 5_route.odb, the database that the final stage
 # reads: extraction of the routed database in a session of its own, timing
@@ -122,7 +133,7 @@ eco: route
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- sh -c "rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc && \
 	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_LABEL=before && \
-	            $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	            $(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract ECO_DB=5_route.odb ECO_SPEF=5_5_eco_after.spef ECO_LABEL=after"
 
 # ----------------------------------------------------------------------------

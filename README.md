@@ -107,7 +107,8 @@ rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3, and jemalloc
+(Debian's `libjemalloc2`), which the detailed route and ECO stages load.
 
 The test command, run by CI (`.ci/run`), is:
 
