@@ -205,6 +205,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export RDOQ_ECO_SETUP_MARGIN = 2
 export RDOQ_ECO_HOLD_MARGIN  = 3
 
+# Misses are repaired first by threshold-voltage swaps, which change no wire.
+# The repair with new buffers and sizes needs the router again, and on a
+# routed database the router spends whole passes checking before it repairs:
+# a small case with 16 nets to route again took a full pass each time
+# (runs/drt_study.rst, section 3.3), about 50 minutes a pass here. At 0 the
+# stage stops after the swaps and writes the database with what is left.
+export RDOQ_ECO_ROUTE        = 0
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------

@@ -7,7 +7,11 @@
 # extraction rewrites the wires, after which the detailed router finds pins
 # that it cannot reach), and times both corners on it. If setup at the slow corner and hold at the fast corner meet
 # their ECO margins, the database is written on unchanged as 5_route.odb.
-# Otherwise:
+# Otherwise the misses are first repaired by threshold-voltage swaps alone
+# (eco_vt.tcl), which change no footprint, place or wire: the router is not
+# run again, since on a routed database it spends whole passes checking
+# before it repairs (runs/drt_study.rst, section 1). If those swaps meet the
+# margins, the database is written with them. Otherwise:
 #   1. fillers are removed and the global router starts an incremental round
 #   2. repair_timing mends hold, then setup, on the extracted parasitics
 #   3. cells that the repair did not add, resize or move are locked, so the
@@ -26,6 +30,7 @@ source $::env(RDOQ_FLOW_DIR)/repair_cells.tcl
 set_propagated_clock [all_clocks]
 
 source $::env(RDOQ_FLOW_DIR)/eco_common.tcl
+source $::env(RDOQ_FLOW_DIR)/eco_vt.tcl
 set block [ord::get_db_block]
 set setup_margin $::env(RDOQ_ECO_SETUP_MARGIN)
 set hold_margin  $::env(RDOQ_ECO_HOLD_MARGIN)
@@ -38,6 +43,73 @@ lassign [eco_report "before"] setup hold
 
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
   utl::info FLW 902 "ECO: setup and hold meet their margins, no change"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps, no wire changed
+# ----------------------------------------------------------------------------
+
+# Each cell's place, orientation and master with its flavour taken off
+proc eco_vt_footprints {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    set master [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+    dict set state [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set footprints [eco_vt_footprints $block]
+set masters_before [lmap inst [$block getInsts] {[$inst getMaster] getName}]
+set vt_hold_swaps 0
+set vt_setup_swaps 0
+if {$setup < $setup_margin} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set vt_setup_swaps [eco_vt_setup $setup_margin $hold_margin]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+# After cell swaps the timer's running worst slack was seen to go stale (on a
+# small case), so the extraction is read again, which times every path anew,
+# before hold is judged and again before the result is
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+lassign [eco_slack] setup tns hold
+if {$hold < $hold_margin} {
+  set vt_hold_swaps [eco_vt_hold $hold_margin $setup_margin]
+}
+source $::env(RDOQ_FLOW_DIR)/slvt_cap.tcl
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+if {[eco_vt_footprints $block] ne $footprints} {
+  utl::error FLW 913 "ECO: the threshold-voltage step changed a footprint or a place"
+}
+set unrouted [eco_unrouted_nets $block]
+if {[llength $unrouted] > 0} {
+  utl::error FLW 917 "ECO: the threshold-voltage step left [llength $unrouted] nets without wires, [lrange $unrouted 0 4] ..."
+}
+set swapped 0
+foreach inst [$block getInsts] old $masters_before {
+  if {[[$inst getMaster] getName] ne $old} {
+    incr swapped
+  }
+}
+lassign [eco_report "after Vt swaps"] setup hold
+utl::info FLW 914 "ECO: $swapped cells changed flavour, $vt_setup_swaps for setup and $vt_hold_swaps for hold"
+
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+  utl::info FLW 912 "ECO: setup and hold meet their margins after threshold-voltage swaps; no wire changed"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
+# The repair below routes again, which on rdoq costs about three of the
+# router's passes (runs/route_r9.rst). With RDOQ_ECO_ROUTE at 0 the stage
+# ends here and writes the swapped database with its misses, which sign-off
+# then reports.
+if {!$::env(RDOQ_ECO_ROUTE)} {
+  utl::warn FLW 916 [format "ECO: setup %.1f ps and hold %.1f ps miss their margins after threshold-voltage swaps; routing repair left out (RDOQ_ECO_ROUTE = 0)" $setup $hold]
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit

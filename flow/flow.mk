@@ -127,7 +127,7 @@ ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco_extract.tcl
 
 eco: route
 	$(STAGE) eco --after route \
-	  --inputs $(RDOQ_FLOW_DIR)/eco.tcl $(RDOQ_FLOW_DIR)/eco_common.tcl $(RDOQ_FLOW_DIR)/eco_extract.tcl \
+	  --inputs $(RDOQ_FLOW_DIR)/eco.tcl $(RDOQ_FLOW_DIR)/eco_common.tcl $(RDOQ_FLOW_DIR)/eco_vt.tcl $(RDOQ_FLOW_DIR)/eco_extract.tcl \
 	           $(RDOQ_FLOW_DIR)/repair_cells.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
 	  --sections 'ECO' \
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \

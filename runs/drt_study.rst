@@ -436,6 +436,111 @@ Fewer threads would therefore not bring the first pass much below R5's
 46.5 GB but would make it slower. A full first pass at 4 threads was not
 run, and from the 10% mark it would take about twice R5's 77 minutes.
 
+3.1 The allocator
+-----------------
+
+The figures above were taken with the C library's allocator. R9's route
+was run a second time on R9's saved global-route database (run R9d,
+``runs/route_r9.rst``) with 14 threads, first with the C library's
+arenas capped at four (``MALLOC_ARENA_MAX=4``) and then on jemalloc 5.3
+(Debian's ``libjemalloc2``, loaded by ``LD_PRELOAD``). The router's log
+lines and a sample of the resident memory every minute gave:
+
+.. table:: R9's first pass by allocator
+
+   ===============================  ===============  ===============  ===============
+   Figure                           C library, 12    Four arenas, 14  jemalloc, 14
+   ===============================  ===============  ===============  ===============
+   Pin access, elapsed / CPU        8.7 min / 1.7 h  over 18 min (1)  5.4 min / 1.2 h
+   Pass 0 at 10%, memory            16.6 GB          not reached      16.2 GB
+   Pass 0 at 30%, memory            35.7 GB          not reached      11.6 GB
+   Pass 0, elapsed / CPU            58 min / 11.1 h  not reached      51 min / 11.2 h
+   Pass 0, peak                     44.8 GB          not reached      44.6 GB
+   After pass 0                     42.2 GB          not reached      4.7 GB
+   Violations after pass 0          33,331           not reached      33,331
+   ===============================  ===============  ===============  ===============
+
+(1) Stopped in pin access after 18 minutes, with 22 to 28% of the
+machine's time in the kernel on lock contention.
+
+On jemalloc the memory falls at the end of each batch of workers (11.6 GB
+at 30%, 13.8 GB at 80%) and rises again within the next, so a batch's own
+workers need up to about 44 GB and nothing of it stays. The C library kept
+the memory of the batches, which in R9's second pass ran the process into
+swap. The count after the pass is the same, so the result does not depend
+on the allocator or on 12 against 14 threads. The route and ECO stages now
+load jemalloc and run 14 threads (``flow/flow.mk``).
+
+3.2 Cell padding, on the lane
+-----------------------------
+
+Whether a site of padding on each side of every cell makes the first pass
+cheaper was tried on the lane case of section 1, rebuilt with the flow's
+cell list (AO221 and AO32 kept out), 47% utilization, the flow's
+global-route adjustments by layer (M2 0.6, M3 0.4, M4 0.3, M5 to M7 0.15)
+and no scan. Both runs used one thread at the lowest priority beside R9d,
+so elapsed time is CPU time:
+
+.. table:: Lane, one site of padding against none
+
+   ===============================  ==================  ==================
+   Figure                           No padding          Padding 1 (1)
+   ===============================  ==================  ==================
+   Cells after synthesis            6,991               6,991
+   Pin access (two steps)           3:23 + 3:27         0:39 + 0:39
+   Pass 0: violations, time         760, 13:44          753, 13:17
+   Pass 1                           41, 17:46           37, 18:00
+   Pass 2                           25, 5:35            7, 3:57
+   Pass 3                           0, 0:47             0, 0:16
+   Router in all                    37:53               35:32
+   Wire length                      16,851 um           17,359 um
+   ===============================  ==================  ==================
+
+(1) ``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` of 1, placement density 0.62 in
+place of 0.50, since the padded cells fill 57% of the core.
+
+Padding cut pin access to a fifth, since fewer distinct neighbourhoods of
+cells need their own access patterns, but left the first pass's
+violations and the passes' time as they were: the lane's M2 conflicts do
+not come from abutting cells. On R9 pin access is 5 minutes of the route,
+so padding is not the lever for the route's time. The lane is not as
+congested as rdoq and has no scan flops, so this does not settle it for
+the whole block.
+
+3.3 Routing again after an ECO, on the lane
+-------------------------------------------
+
+The post-route ECO routes again the nets whose pins it changes. Its cost
+was measured on the lane's clean route of section 3.2 (no padding, 0
+violations): in a new session the fillers were removed, the wires of 16
+signal nets of three pins or more were destroyed inside an incremental
+global route, and ``detailed_route`` ran with up to 64 passes on one thread
+(``eco_probe``, at the lowest priority beside R9d):
+
+.. table:: Lane, 16 nets routed again in a new session
+
+   ========================  ==========  ==========
+   Step                      Violations  Time
+   ========================  ==========  ==========
+   Pin access                n/a         3:55
+   Pass 0                    107         15:13
+   Pass 1                    100         15:17
+   Pass 2                    100         5:06
+   Pass 3 (guides tiles)     1           3:06
+   Pass 4 (guides tiles)     0           0:05
+   Router in all             0           38:49
+   ========================  ==========  ==========
+
+Routing 16 nets again took longer than routing the whole lane (37:53 in
+section 3.2): the first two passes each cost a whole first pass and the
+third a third of one, as in the restarts of section 1, while the count
+stayed near 100 until the guides-tiles passes. On rdoq a first pass takes
+51 minutes, so a repair that needs new wires would cost two to three hours.
+The ECO stage therefore repairs by threshold-voltage swaps first, which
+change no wire (``flow/eco_vt.tcl``), and leaves the repair with new wires
+out unless ``RDOQ_ECO_ROUTE`` is 1.
+
 4. Not run or not checked
 =========================
 
