@@ -55,6 +55,8 @@ its own extraction; its detailed route ran the router's first pass only.
    R9    route        4      -26.8       -0.94       +14.6       0         (14)   n/a         route_r9.rst
    C14   tree         4      +0.1 (11)   n/a         n/a         n/a       n/a    n/a         route_r9.rst
    C15   tree         4      +0.1 (11)   n/a         n/a         n/a       n/a    n/a         route_r9.rst
+   R9d   route        4      -27.7 (15)  -0.18       -4.7        0         0      n/a         route_r9.rst
+   R9df  final        4      -7.5        -0.015      -14.3       0         (16)   n/a         route_r9.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -91,6 +93,15 @@ enable of a clock gate marked do-not-touch.
 
 (14) 33,331 violations after the router's first pass; the route was cut
 off by the end of its session (see the record).
+
+(15) R9's global-route database routed again to 0 violations, timed on the
+flow's extraction of the routed database before the ECO.
+
+(16) R9d after the ECO's threshold-voltage swaps, timed by the whole
+sign-off run with its own extraction. The first version of that ECO step
+left 73 nets without wires (see the record), so routing, LVS and the
+parasitics check fail on them and the slack figures on those nets are not
+those of a routed net.
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
 standard cells with taps (P rows), or of the final standard cells (R5f). P1r is P1 again from its global

@@ -2,9 +2,9 @@
 .. route_r9.rst : R9, the rebuilt gate taps through global and detailed route
 .. ==========================================================================
 
-=========================================================
+===========================================================
 R9: the rebuilt gate taps through global and detailed route
-=========================================================
+===========================================================
 
 R9 runs the tree stage of commit 84b52e6, whose gate taps are rebuilt after
 the builder by column and strip half, on P8's placement (``route_r8.rst``),
@@ -189,3 +189,215 @@ so the ECO stage and sign-off have not run on R9.
 At this pace the route alone takes more than the three hours left after
 synthesis to global route in a session, so the passes after the first are
 the next thing to shorten.
+
+4. R9d: the route run again to convergence
+==========================================
+
+R9d is R9's route stage run again on R9's saved global-route database (flow
+of commit 84b52e6 up to global route), with the route stage of commit
+59c764c: the same router settings on 14 threads and jemalloc in place of
+the C library's allocator. It ran in a trial folder of its own, so its
+figures belong to R9's placement and tree, not to the present tree stage
+(C15).
+
+4.1 Router
+----------
+
+The stage took 3 hours 7 minutes from its start to the routed database
+(17:49 to 20:56), 2 hours 59 minutes of it in the router's passes. The
+passes were:
+
+.. table:: R9d, router passes (14 threads)
+
+   ==================  ==========  ===========  ===========
+   Pass                Violations  Elapsed      Peak (GB)
+   ==================  ==========  ===========  ===========
+   Pin access          n/a         5:23         2.2
+   0                   33,331      50:35        44.6
+   1                   2,751       1:12:53      45.7
+   2                   1,243       36:01        45.7
+   3                   8           14:23        45.7
+   4 (guides tiles)    2           0:34         45.7
+   5 (guides tiles)    2           0:00         45.7
+   6                   0           4:31         45.7
+   ==================  ==========  ===========  ===========
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 38:51:40, elapsed time = 02:59:04, memory = 6542.78 (MB), peak = 45729.66 (MB)
+   Total wire length = 1130961 um.
+   Total number of vias = 1488421.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The first pass gave the same 33,331 violations as R9's, so neither the
+thread count nor the allocator changed the result. On jemalloc the
+memory fell between the router's batches of workers and never reached
+swap; the C library had kept 42 GB after the first pass and had gone 6.6
+GB into swap in the second (section 3, and ``runs/drt_study.rst``,
+section 3.1). The second pass took longer than the first, as in R9, but
+left 2,751 violations, and the third pass, in which the router repairs
+only at its markers, took a third as long. The two violations left after
+pass 3 were a metal spacing and a short on M3 against the supply nets, both
+cleared in pass 6. No antenna violation was found after the route, so the
+antenna repair did not run the router again.
+
+The whole route, from the global-route database to a clean one, thus
+takes a little over three hours on this machine: with synthesis to
+global route (about 2 hours 10 minutes) it does not leave room for the
+ECO, the final stages and a whole sign-off run (89 minutes for R5) in one
+working session.
+
+4.2 Timing on the routed database
+---------------------------------
+
+The ECO stage extracted the routed database (the platform's OpenRCX
+rules) and timed it at both corners:
+
+.. code-block:: text
+
+   [INFO FLW-0901] ECO before: setup -27.7 ps (TNS -179.9 ps), hold -4.7 ps
+   g_engine[0].u_engine/s_sum[112]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) ...  -27.75 (VIOLATED)
+   g_engine[0].u_engine/g_decide_side[1].g_decide_slot[0].position[49]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  302.84  298.12   -4.72 (VIOLATED)
+
+Setup missed on 32 endpoints, all in engine 0's sum stage, by as much as
+at global route (-26.8 ps on R9's estimates), and hold missed on two scan
+inputs of engine 0's decision stage, where R9's global route had +14.6 ps:
+the hold margin of 15 ps covered the gap between the estimates and the
+extraction everywhere else.
+
+4.3 ECO by threshold-voltage swaps
+----------------------------------
+
+Routing again after an ECO costs about as much as the route itself
+(``runs/drt_study.rst``, section 3.3), so the ECO stage now tries
+threshold-voltage swaps first (``flow/eco_vt.tcl``): the kit's SLVT, LVT
+and RVT cells share their footprint and pins, so a swap changes no place
+and no wire. Two checks end the step: every cell kept its footprint, place
+and orientation (on the lane of ``runs/drt_study.rst`` it passed a swap
+from RVT to SLVT and failed on an INVx1 resized to INVx2), and no signal net
+lost its wires (it found 0 nets on R9d's routed database and 73 on the
+database of the second run below). With ``RDOQ_ECO_ROUTE`` at 0 the stage
+writes the swapped database even if a margin is still missed.
+
+The runs of the step on R9d, each in a session of its own on the routed
+database and the flow's extraction of it:
+
+.. table:: ECO runs on R9d (setup at SS, hold at FF, ps)
+
+   ====  =============================================  =================  =================  ==========================
+   Run   Step                                           In the session     New session (1)    Result
+   ====  =============================================  =================  =================  ==========================
+   1     setup by the resizer's Vt move, hold by the    +753.5, -4.7 (2)   n/a                written unchanged
+         flow's swaps
+   2     same, slack taken over every path group        -8.7, -4.7 (3)     -7.5, -11.0        73 nets lost their wires
+   3     same, on placement estimates                   n/a                n/a                signal 11 in the global
+                                                                                              router's callback
+   4     setup and hold by the flow's swaps on the      see below          see below          see below
+         database
+   ====  =============================================  =================  =================  ==========================
+
+(1) Extracted again and timed in a new session. (2) Before any swap; the
+figure took the worst path of the first path group, the configuration
+clock's, so the stage wrote the database unchanged. (3) After 24 setup
+swaps by the resizer and one hold swap.
+
+Run 1 found a fault of the ECO's own slack figure, which took the worst path
+of the first path group, not of all groups: it now takes the worst of every
+group and fails if no path is found. The figures are read from the worst
+path of each endpoint, since after cell swaps the timer's running worst
+slack (``sta::worst_slack_cmd``) read -937 ps on the lane, whose worst path,
+reported in the same session and in a new one, had +144 ps.
+
+Run 2 wrote a database in which 73 nets, all around the cells that the
+resizer had swapped (an input buffer and three cells of the coefficient
+input, 20 of engine 0's sum stage), had no wires. Timed on the flow's
+extraction of the routed database, the swaps had given setup -8.7 ps and
+hold -4.7 ps; extracted again, the database read -7.5 ps and -11.0 ps. The
+same database on the first extraction read -8.7 and -4.7 in a new session,
+and the first database on the second extraction -7.5 and -9.6, so the
+difference was the lost wires, not the swaps (two extractions of one
+database were identical). The resizer, timing on global-route estimates,
+routes each net around a cell it changes again in the global router, and
+that drops the net's wires; the one cell that the flow's hold procedure
+swapped on the database kept its wires. Run 3, on placement estimates,
+stopped with signal 11 in the global router's callback on the resizer's
+first swap. The ECO step therefore makes its setup swaps itself on the
+database, like its hold swaps, and checks that no net lost its wires.
+R9d's final database and sign-off run below are those of run 2.
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 24 instances: 0 up, 0 up match, 0 down, 24 VT
+   [INFO FLW-0911] ECO hold Vt swaps, round 1: 5 paths under 3 ps, 1 swaps
+   [INFO FLW-0901] ECO after Vt swaps: setup -8.7 ps (TNS -17.2 ps), hold -4.7 ps
+   [WARNING FLW-0916] ECO: setup -8.7 ps and hold -4.7 ps miss their margins after threshold-voltage swaps; routing repair left out (RDOQ_ECO_ROUTE = 0)
+   [INFO FLW-0901] ECO after: setup -7.5 ps (TNS -14.8 ps), hold -11.0 ps
+   u_coef_in/start_size[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  292.11  281.10  -11.01 (VIOLATED)
+
+4.4 Sign-off of R9d
+-------------------
+
+The ECO's database of run 2 went through the flow's final and GDS stages
+in the trial folder, and the whole ``signoff run signoff/rdoq.toml`` ran on
+it with 14 jobs (the same run as ``make signoff``, whose prerequisites
+would have rebuilt the tree stage of the present flow). The checks' lines,
+with the pending rows of that time in brackets left out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 117 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  placement    4 of 4 items passed, 143 s
+   PASS  structure    6 of 6 items passed, 146 s
+   PASS  crossings    7 of 7 items passed, 364 s
+   OPEN  lvs          6 of 7 items passed, 826 s
+           fail opens: 73 of 148649 nets open: coef_first (input151/A on M1 at 338.293 1.422 um does not reach port coef_first), ...
+   PASS  grid         7 of 7 items passed, 941 s
+   PASS  equiv        6 of 6 items passed, 1032 s
+   PASS  coverage     3 of 3 items passed, 1818 s
+   PASS  bench        16 of 16 items passed, 1931 s
+   OPEN  electrical   11 of 13 items passed, 2065 s
+           fail slew/func/SS: 5 pins over; worst g_engine[0].u_engine/g_thread_word[1].word[85]$_DFF_P_/D 0.3245 ns (at most 0.32), ...
+   FAIL  parasitics   0 of 3 items passed, 2069 s
+           fail SS: 73 of 148647 loaded nets have no or partial parasitics (unrouted or open?): ...
+   OPEN  slack        29 of 36 items passed, 2077 s
+           fail setup/func/SS: -0.007544 ns (at least 0), ...lower$_SDFFCE_PP0P_/QN to g_engine[0].u_engine/d_chosen[33]$_DFFE_PP_/D; 2 of 42252 endpoints miss, by 0.01482 ns in all
+           fail hold/func/FF: -0.014286 ns (at least 0), coef_first to u_coef_in/start_size[0]$_DFFE_PP_/D; 13 of 42248 endpoints miss, by 0.1055 ns in all
+   PASS  corners      11 of 11 items passed, 2078 s
+   PASS  gatesim      24 of 24 items passed, 2362 s
+   PASS  macros       15 of 15 items passed, 2472 s
+   PASS  power        4 of 4 items passed, 2616 s
+   FAIL  drc          3 of 4 items passed, 2618 s
+           fail pending/*: nothing fails under the pending row rdoq:drc: remove the row
+   PASS  mutants      2 of 2 items passed, 2696 s
+   FAIL  ir           2 of 3 items passed, 2968 s
+           fail pending/*: nothing fails under the pending row rdoq:ir: remove the row
+   PASS  rtl          7 of 7 items passed, 3190 s
+   PASS  exceptions   3 of 3 items passed, 3199 s
+   PASS  constrained  19 of 19 items passed, 3199 s
+   OPEN  clocks       14 of 16 items passed, 3200 s
+           fail slew/func/TT: 77.175 ps (at most 60), u_coef_in/start_qp[0]$_DFFE_PP_/CLK; 8 of 20536 pins over
+   PASS  sdc          23 of 23 items passed, 3200 s
+
+DRC and IR drop passed, and their pending rows were taken out: the deck's
+judged rules found nothing on the 115 windows drawn, and the static drop
+was 0.95% on VSS (6.64 mV) and 0.75% on VDD (5.25 mV) against 1.5%. LVS
+found no short; its 73 open nets, and the parasitics check's 73 nets, are
+those that the ECO's run 2 left without wires. The hold misses at FF
+start at ``coef_first``, whose path runs through two of those nets, so
+their figure is not that of a routed net. Setup misses by 7.5 ps on
+engine 0's ``d_chosen`` after the ECO's swaps. Five data pins of engine
+0's thread words exceed the 320 ps slew limit by up to 4.5 ps, and eight
+register clock pins exceed 60 ps at TT, the worst in the coefficient input.
+
+The routing check had not ended when this record was written, 70 minutes
+into the run: it had checked its tiles and was checking two of them again
+in parts. Its reports on those two tiles (17, in lane 3 near x = 13 um, and
+21) held 101 and 14 markers of the router's own rule checker, most of them
+M2 end-of-line keep-outs and metal spacings, although the router had ended
+at 0 violations. Whether they come from the fill cells, from the ECO's
+swapped cells or from the check's own tiling has not been found, and the
+check's verdict is not known yet.

@@ -9,43 +9,44 @@ quantize lanes, two rate engines around a permutation network, and seven SRAM
 macros, in a 5:1 strip between the forward transform (south) and the entropy
 coder (north).
 
-![Layout of run R9](doc/figures/layout.png)
+![Layout of run R9d](doc/figures/layout.png)
 
-The picture shows R9's global-route database (`flow/layout_picture.py`,
+The picture shows R9d's final database (`flow/layout_picture.py`,
 which `make layout-picture` runs on the final database), each unit's cells
 in its colour and the SRAMs outlined: the coefficient banks on the south
 edge, the rate tables and the snapshot bank on the north, the engines beside
 their rate tables and the lanes and the network between them.
 
-**The block is not signed off.** The last whole `signoff` run is R5's (record
-`runs/route_r5.rst`, flow of commit `4e99ed6`): its detailed route ran the
-router's first pass only, and it fails routing, DRC, LVS, setup, a little
-hold, slew, clock-pin slew and IR drop. Every miss stands in
-`signoff/pending` with its figure. The present RTL (the engines' decision
-stage changed after R7) has since been taken through the rebuilt clock tree
-to global route in run R9 (`runs/route_r9.rst`, flow of commit `84b52e6`):
-setup -26.8 ps and TNS -0.94 ns at SS, hold +14.6 ps at FF, no overflow,
-37 of 38 tree targets met at SS and all 38 at FF, 12 clock pins over the
-60 ps slew limit at TT against R5's 137. R9's detailed route, the post-route
-ECO and a whole sign-off run on it have not been completed. Timing figures
-rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
+**The block is not signed off.** Run R9d (record `runs/route_r9.rst`,
+section 4) took R9's global-route database (flow of commit `84b52e6`)
+through the present route stage to a detailed route with no violation, in
+3 hours 7 minutes on 14 threads, and then through the ECO, final and GDS
+stages and a whole `signoff` run (flow and figures of this commit). DRC,
+IR drop, equivalence, gate-level simulation, bench, coverage and mutants
+pass on it. It misses setup by 7.5 ps on 2 endpoints and hold by 14.3 ps
+at FF, 5 pins are over the slew limit and 8 clock pins over the 60 ps
+clock-pin slew limit, and 73 nets are open: the first version of the
+ECO's threshold-voltage step dropped their wires, which the step now
+checks for. Every miss stands in `signoff/pending` with its figure. The
+present tree stage (C15) has not been routed. Timing figures rest on the
+SRAMs' typical-only views, derated by 10%, and are estimates.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | global route: WNS -26.8 ps, TNS -0.94 ns (R9); sign-off: WNS -122.8 ps, 369 endpoints, TNS -9.27 ns (R5) | R9, R5 sign-off | open |
-| Hold | 0 ps at every corner | global route: +14.6 ps at FF, 6,455 hold buffers (R9); sign-off: -7.1 ps at FF, 17 endpoints (R5) | R9, R5 sign-off | open |
+| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | sign-off: WNS -7.5 ps, 2 endpoints, TNS -14.8 ps after 25 threshold-voltage swaps (R9d); routed, before the ECO: -27.7 ps on 32 endpoints (flow extraction) | R9d | open |
+| Hold | 0 ps at every corner | sign-off: -14.3 ps at FF, 13 endpoints, worst through nets the ECO left open (R9d); routed, before the ECO: -4.7 ps on two scan inputs (flow extraction) | R9d | open |
 | Port registers | within the locked bound of the mean arrival | -31.2 to +36.9 ps at SS on the functional ports, -48.4 to +43.7 ps with scan; sign-off passes | R5 | met |
 | Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | insertion 440.7 ps at SS, 264.2 ps at FF; 1 of 38 targets missed at SS (engine 1 spread 61.7 ps), none at FF | R9 tree | open |
-| Clock-pin slew | 60 ps at TT | 12 of 20,833 pins over, worst 75.0 ps (probe on the tree, TT views, estimated parasitics); the present flow's tree (trial C15): 1 pin, `u_rate1`'s clock at 63.9 ps; sign-off on R5: 137 pins, 122.7 ps | R9 tree, C15, R5 | open |
-| Slew | Liberty's and the SDC's limits | no slew, load or fanout violation at SS on R8's global route (probe, estimated parasitics); sign-off on R5: 711 pins over, worst 497 ps | R8, R5 | open |
+| Clock-pin slew | 60 ps at TT | sign-off: 8 of 20,536 pins over, worst 77.2 ps (R9d, R9's tree); the present tree stage (trial C15): 1 pin over at 63.9 ps on estimated parasitics, not routed | R9d, C15 | open |
+| Slew | Liberty's and the SDC's limits | sign-off: 5 pins over 320 ps at SS, worst 324.5 ps (R9d), against 711 and 497 ps in R5 | R9d | open |
 | Global route | no overflow on M2 to M7 | no overflow, M2 at 59.3% of its tracks | R9 | met |
-| Detailed route, DRC | routed, DRC clean | R9: 33,331 violations after the router's first pass (58 minutes on 12 threads, peak 44.8 GB), second pass cut off at 70% with 16,683; R5: 34,763 after its first pass, 17 of 20 judged DRC rules fail | R9, R5 | open |
-| LVS | clean | 1,542 shorts | R5 | open |
-| Static IR drop | 1.5% per rail (block share of 3%) | sign-off on R5: VSS 2.54%, VDD 2.20%; present grid rebuilt on a copy of R5: VSS 0.96%, VDD 0.76% | R5 | open |
-| Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists) | R5 | met |
-| Equivalence, RTL match, structure, crossings | sign-off checks | pass on the final netlist | R5 | met |
+| Detailed route, DRC | routed, DRC clean | router: 0 violations after 7 passes, 3 h 7 min on 14 threads (R9d); sign-off DRC passes on the judged rules; sign-off's routing check not ended, with markers in two tiles | R9d | open |
+| LVS | clean | no short; 73 nets open where the ECO dropped wires (R9d) | R9d | open |
+| Static IR drop | 1.5% per rail (block share of 3%) | sign-off: VSS 0.95%, VDD 0.75% | R9d | met |
+| Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists) | R9d | met |
+| Equivalence, RTL match, structure, crossings | sign-off checks | pass on the final netlist | R9d | met |
 | 32x32 latency, 4 lanes | 288 cycles | 285 cycles | bench `test=workload` | met |
 | 32x32 interval, 4 lanes | 288 cycles | 258 cycles | bench `test=workload` | met |
 | 32x32 latency and interval, 8 lanes | 160 cycles | 158 and 130 cycles | `tests/lanes.sh 8` | met |
@@ -56,40 +57,38 @@ rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
 | Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
 | Region density | within 10 points of the block | west end 31.0% against 42.2% | P6 | open |
 | Bench coverage | 90% of lines and branches | 100% of lines (784), 100% of branches (371) | sign-off on the present RTL and bench | met |
-| Sign-off | SIGNOFF PASS | whole run made; routing, drc, lvs, slack, electrical, clocks, ir open | R5 | open |
+| Sign-off | SIGNOFF PASS | whole run made on R9d; lvs, electrical, parasitics, slack, clocks open; its routing check had not ended at the time of this commit and had reported markers in two of its tiles | R9d | open |
 
 ## Open items
 
-- Detailed routing to zero violations has not been completed. The router
-  keeps a saved route's wires but spends three idle passes after every
-  restart (`runs/drt_study.rst`), so the route runs in one stage and needs
-  a working session of its own; synthesis to global route takes about 2.5
-  hours. AO221 and AO32, whose side-by-side input fingers carried many of
-  R5's M2 end-of-line violations, are now kept out of synthesis (S5a).
-  R9's route ran its first pass to 33,331 violations in 58 minutes on 12
-  threads, 20,465 of them on M2 with 9,327 end-of-line keep-outs, as many
-  as before the ban. Its second pass reached 70% in 57 minutes at 16,683
-  violations, at 47 GB and 6.6 GB of swap, and was cut off with its
-  session (`runs/route_r9.rst`). The cause of M2's contest is open, and the
-  route does not yet fit in a session after synthesis to global route.
-- Setup: R9 misses by 26.8 ps at global route, on a coefficient input port
-  path (`coef_ready`), the settle unit's total and engine 0's decision
-  stage. No post-route ECO has run on this design; `make eco` has been
-  tried on a small design only (`runs/eco_trial.rst`).
-- Clock tree: R9's tree leaves 12 clock pins over 60 ps at TT, the clock
-  gates that gate balance moved onto a trunk column buffer, and misses the
-  engine 1 spread at SS by 1.7 ps. The flow now keeps gates off nets of
-  eight pins and splits builder buffers whose registers lie more than 60 um
-  apart (trial C15, on R9's placement): one pin is left over, the clock of
-  `u_rate1` at 63.9 ps, and the spreads of engine 0 (71.0 ps) and the
-  coefficient input (68.2 ps) miss at SS. C15's tree has not been taken
-  through global route.
+- The whole flow does not fit in one working session yet. On this machine
+  synthesis to global route takes about 2 hours 10 minutes and the detailed
+  route a little over 3 hours (R9d: first pass 51 minutes, second 73, third
+  36, then 19 minutes to 0); with the ECO, final stages and a whole
+  sign-off run (over 70 minutes on 14 jobs for R9d) that is more than 7 hours.
+  A restarted router spends whole passes checking before it repairs
+  (`runs/drt_study.rst`), so the route is not split. Cell padding did not
+  make the router's passes cheaper on a single lane (same section 3.2).
+- ECO: routing again after an ECO costs two to three of the router's
+  passes here (`runs/drt_study.rst`, section 3.3), so the ECO stage repairs
+  by threshold-voltage swaps, which change no wire, and leaves the repair
+  with new buffers out (`RDOQ_ECO_ROUTE = 0`). Its first version used the
+  resizer's Vt move, which dropped the wires of 73 nets in R9d; the step
+  now makes its swaps on the database and checks that no net lost its
+  wires. That version has been tried on R9d's routed database only as far
+  as the record says, and has not been through a sign-off run. Hold at
+  the coefficient input ports and two scan inputs of engine 0, and setup in
+  engine 0's sum and decision stages, are what is left to close.
+- Clock tree: R9d's routed tree leaves 8 clock pins over 60 ps at TT (worst
+  77.2 ps, `u_coef_in`); the present tree stage (C15) left 1 pin over on
+  estimated parasitics and misses the engine 0 and coefficient input
+  spreads at SS. C15's tree has not been routed.
+- Slew: 5 pins over 320 ps at SS (worst 324.5 ps) on engine 0's thread
+  words.
 - Repair buffers: the placer's timing-driven repairs keep about 10,000
   buffers on the wide select and operand trees (`u_out/advance_settle`
   reaches 8,625 pins). Placing without them opened setup at -1,842.8 ps
   (P7a), so they stay.
-- IR drop: the present grid has been analysed only on a copy of R5's final
-  database with the grid rebuilt.
 - Region density: the placer puts the engines beside their rate tables and
   the lanes between them, not in the plan's regions, and the west end reads
   31.0% against 42.2% (P6). With the plan's contents, the measured unit
