@@ -393,11 +393,24 @@ engine 0's ``d_chosen`` after the ECO's swaps. Five data pins of engine
 0's thread words exceed the 320 ps slew limit by up to 4.5 ps, and eight
 register clock pins exceed 60 ps at TT, the worst in the coefficient input.
 
-The routing check had not ended when this record was written, 70 minutes
-into the run: it had checked its tiles and was checking two of them again
-in parts. Its reports on those two tiles (17, in lane 3 near x = 13 um, and
-21) held 101 and 14 markers of the router's own rule checker, most of them
-M2 end-of-line keep-outs and metal spacings, although the router had ended
-at 0 violations. Whether they come from the fill cells, from the ECO's
-swapped cells or from the check's own tiling has not been found, and the
-check's verdict is not known yet.
+The routing check ended after 72 minutes, and the run's verdict:
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 4308 s
+           fail opens: 73 of 148647 signal nets open: coef_first (input151/A on M1 at 338.283 1.485 um does not reach port coef_first), ...
+   FAIL  record       16 of 20 items passed, 0 s
+           fail power_mw: 63.042, recorded as 64.953 (within 1.3)
+           fail setup_slack_ns: -0.007544, recorded as -0.12279 (within 0.02)
+           fail synth_cells: 1.3743e+05, recorded as 1.3268e+05 (within 2.65e+03)
+           fail wire_length_um: 1.1286e+06, recorded as 1.0957e+06 (within 2.19e+04)
+   SIGNOFF FAIL rdoq (not signed off): 20 passed; failed: ir, drc, parasitics, record; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routing check's only failing item is the 73 open nets: its tiles 17
+and 21 first reported markers of the router's rule checker (101 and 14,
+mostly M2 end-of-line keep-outs), which the check's own second look at
+those tiles in parts did not keep as failures. The record check compares
+the run's figures with ``runs/signoff.csv``, which still holds R5's; it is
+renewed by a whole run with ``--record``, which was not made. The workload
+power of this run is 63.0 mW at TT, an estimate since the SRAMs have
+typical views only.

@@ -42,9 +42,10 @@ SRAMs' typical-only views, derated by 10%, and are estimates.
 | Clock-pin slew | 60 ps at TT | sign-off: 8 of 20,536 pins over, worst 77.2 ps (R9d, R9's tree); the present tree stage (trial C15): 1 pin over at 63.9 ps on estimated parasitics, not routed | R9d, C15 | open |
 | Slew | Liberty's and the SDC's limits | sign-off: 5 pins over 320 ps at SS, worst 324.5 ps (R9d), against 711 and 497 ps in R5 | R9d | open |
 | Global route | no overflow on M2 to M7 | no overflow, M2 at 59.3% of its tracks | R9 | met |
-| Detailed route, DRC | routed, DRC clean | router: 0 violations after 7 passes, 3 h 7 min on 14 threads (R9d); sign-off DRC passes on the judged rules; sign-off's routing check not ended, with markers in two tiles | R9d | open |
+| Detailed route, DRC | routed, DRC clean | router: 0 violations after 7 passes, 3 h 7 min on 14 threads (R9d); sign-off: DRC passes on the judged rules, the routing check fails only on the 73 nets the ECO left open | R9d | open |
 | LVS | clean | no short; 73 nets open where the ECO dropped wires (R9d) | R9d | open |
 | Static IR drop | 1.5% per rail (block share of 3%) | sign-off: VSS 0.95%, VDD 0.75% | R9d | met |
+| Workload power | estimate | 63.0 mW at TT (sign-off, SRAMs on typical views) | R9d | estimate |
 | Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists) | R9d | met |
 | Equivalence, RTL match, structure, crossings | sign-off checks | pass on the final netlist | R9d | met |
 | 32x32 latency, 4 lanes | 288 cycles | 285 cycles | bench `test=workload` | met |
@@ -57,7 +58,7 @@ SRAMs' typical-only views, derated by 10%, and are estimates.
 | Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
 | Region density | within 10 points of the block | west end 31.0% against 42.2% | P6 | open |
 | Bench coverage | 90% of lines and branches | 100% of lines (784), 100% of branches (371) | sign-off on the present RTL and bench | met |
-| Sign-off | SIGNOFF PASS | whole run made on R9d; lvs, electrical, parasitics, slack, clocks open; its routing check had not ended at the time of this commit and had reported markers in two of its tiles | R9d | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on R9d: 20 checks pass; routing and lvs open on the 73 open nets only, parasitics on the same nets, slack, clocks and electrical open, record fails (still R5's figures) | R9d | open |
 
 ## Open items
 
@@ -65,7 +66,7 @@ SRAMs' typical-only views, derated by 10%, and are estimates.
   synthesis to global route takes about 2 hours 10 minutes and the detailed
   route a little over 3 hours (R9d: first pass 51 minutes, second 73, third
   36, then 19 minutes to 0); with the ECO, final stages and a whole
-  sign-off run (over 70 minutes on 14 jobs for R9d) that is more than 7 hours.
+  sign-off run (72 minutes on 14 jobs for R9d) that is about 7 hours.
   A restarted router spends whole passes checking before it repairs
   (`runs/drt_study.rst`), so the route is not split. Cell padding did not
   make the router's passes cheaper on a single lane (same section 3.2).
