@@ -294,14 +294,15 @@ database and the flow's extraction of it:
    2     same, slack taken over every path group        -8.7, -4.7 (3)     -7.5, -11.0        73 nets lost their wires
    3     same, on placement estimates                   n/a                n/a                signal 11 in the global
                                                                                               router's callback
-   4     setup and hold by the flow's swaps on the      see below          see below          see below
-         database
+   4     setup and hold by the flow's swaps on the      -27.7, -4.7 (4)    not taken          no net lost its wires;
+         database                                                                             written with the misses
    ====  =============================================  =================  =================  ==========================
 
 (1) Extracted again and timed in a new session. (2) Before any swap; the
 figure took the worst path of the first path group, the configuration
 clock's, so the stage wrote the database unchanged. (3) After 24 setup
-swaps by the resizer and one hold swap.
+swaps by the resizer and one hold swap. (4) After 9 setup swaps and one
+hold swap; TNS -169.5 ps against -179.9 before.
 
 Run 1 found a fault of the ECO's own slack figure, which took the worst path
 of the first path group, not of all groups: it now takes the worst of every
@@ -325,7 +326,15 @@ swapped on the database kept its wires. Run 3, on placement estimates,
 stopped with signal 11 in the global router's callback on the resizer's
 first swap. The ECO step therefore makes its setup swaps itself on the
 database, like its hold swaps, and checks that no net lost its wires.
-R9d's final database and sign-off run below are those of run 2.
+Run 4 did so and kept every wire, but its setup swaps are far weaker than
+the resizer's: it swapped 9 cells, took TNS from -179.9 to -169.5 ps and
+left the worst endpoint at -27.7 ps, where the resizer's 24 swaps had
+reached -8.7 ps. It swaps at most three cells a path a round, walking from
+the endpoint, and only cells with 10 ps of hold slack beyond the margin;
+on the worst paths of engine 0's sum stage it found no further candidate
+in its second round. Choosing the cells by their delay gain, as the
+resizer does, is the next step. R9d's final database and sign-off run
+below are those of run 2.
 
 .. code-block:: text
 

@@ -76,8 +76,9 @@ SRAMs' typical-only views, derated by 10%, and are estimates.
   with new buffers out (`RDOQ_ECO_ROUTE = 0`). Its first version used the
   resizer's Vt move, which dropped the wires of 73 nets in R9d; the step
   now makes its swaps on the database and checks that no net lost its
-  wires. That version has been tried on R9d's routed database only as far
-  as the record says, and has not been through a sign-off run. Hold at
+  wires. On R9d that version kept every wire but reached only setup
+  -27.7 ps (TNS -169.5 ps) where the resizer's swaps had reached -8.7 ps,
+  and it has not been through a sign-off run. Hold at
   the coefficient input ports and two scan inputs of engine 0, and setup in
   engine 0's sum and decision stages, are what is left to close.
 - Clock tree: R9d's routed tree leaves 8 clock pins over 60 ps at TT (worst
