@@ -5,13 +5,15 @@
 # Reads the routed database with its fillers (5_3_fillcell.odb) and the
 # extraction that eco_extract.tcl wrote of it in a session of its own (an
 # extraction rewrites the wires, after which the detailed router finds pins
-# that it cannot reach), and times both corners on it. If setup at the slow corner and hold at the fast corner meet
-# their ECO margins, the database is written on unchanged as 5_route.odb.
+# that it cannot reach), and times both corners on it. If setup at the slow
+# corner and hold at the fast corner meet their ECO margins and no pin is
+# over its slew limit, the database is written on unchanged as 5_route.odb.
 # Otherwise the misses are first repaired by threshold-voltage swaps alone
 # (eco_vt.tcl), which change no footprint, place or wire: the router is not
 # run again, since on a routed database it spends whole passes checking
 # before it repairs (runs/drt_study.rst, section 1). If those swaps meet the
-# margins, the database is written with them. Otherwise:
+# margins and the slew limits, the database is written with them. Otherwise,
+# with RDOQ_ECO_ROUTE at 1:
 #   1. fillers are removed and the global router starts an incremental round
 #   2. repair_timing mends hold, then setup, on the extracted parasitics
 #   3. cells that the repair did not add, resize or move are locked, so the
@@ -41,8 +43,9 @@ estimate_parasitics -global_routing
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 lassign [eco_report "before"] setup hold
 
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
-  utl::info FLW 902 "ECO: setup and hold meet their margins, no change"
+set slew_pins [llength [eco_vt_slew_pins]]
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew_pins == 0} {
+  utl::info FLW 902 "ECO: setup, hold and slew meet their limits, no change"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -66,10 +69,12 @@ set footprints [eco_vt_footprints $block]
 set masters_before [lmap inst [$block getInsts] {[$inst getMaster] getName}]
 set vt_hold_swaps 0
 set vt_setup_swaps 0
+set vt_slew_swaps 0
 if {$setup < $setup_margin} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  set vt_setup_swaps [eco_vt_setup $setup_margin $hold_margin]
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  set vt_setup_swaps [eco_vt_repair max $setup_margin $hold_margin $::env(RESULTS_DIR)/5_4_eco_before.spef]
+}
+if {$slew_pins > 0} {
+  set vt_slew_swaps [eco_vt_slew $hold_margin]
 }
 # After cell swaps the timer's running worst slack was seen to go stale (on a
 # small case), so the extraction is read again, which times every path anew,
@@ -77,7 +82,7 @@ if {$setup < $setup_margin} {
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 lassign [eco_slack] setup tns hold
 if {$hold < $hold_margin} {
-  set vt_hold_swaps [eco_vt_hold $hold_margin $setup_margin]
+  set vt_hold_swaps [eco_vt_repair min $hold_margin $setup_margin $::env(RESULTS_DIR)/5_4_eco_before.spef]
 }
 source $::env(RDOQ_FLOW_DIR)/slvt_cap.tcl
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -95,10 +100,11 @@ foreach inst [$block getInsts] old $masters_before {
   }
 }
 lassign [eco_report "after Vt swaps"] setup hold
-utl::info FLW 914 "ECO: $swapped cells changed flavour, $vt_setup_swaps for setup and $vt_hold_swaps for hold"
+set slew_pins [llength [eco_vt_slew_pins]]
+utl::info FLW 914 "ECO: $swapped cells changed flavour, $vt_setup_swaps for setup, $vt_slew_swaps for slew and $vt_hold_swaps for hold; $slew_pins pins over their slew limit"
 
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
-  utl::info FLW 912 "ECO: setup and hold meet their margins after threshold-voltage swaps; no wire changed"
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew_pins == 0} {
+  utl::info FLW 912 "ECO: setup, hold and slew meet their limits after threshold-voltage swaps; no wire changed"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -109,7 +115,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
 # ends here and writes the swapped database with its misses, which sign-off
 # then reports.
 if {!$::env(RDOQ_ECO_ROUTE)} {
-  utl::warn FLW 916 [format "ECO: setup %.1f ps and hold %.1f ps miss their margins after threshold-voltage swaps; routing repair left out (RDOQ_ECO_ROUTE = 0)" $setup $hold]
+  utl::warn FLW 916 [format "ECO: setup %.1f ps, hold %.1f ps and %d pins over their slew limit after threshold-voltage swaps; routing repair left out (RDOQ_ECO_ROUTE = 0)" $setup $hold $slew_pins]
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit

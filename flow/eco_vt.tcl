@@ -5,14 +5,15 @@
 # The kit's three threshold flavours of a cell (SLVT _SL, LVT _L, RVT _R)
 # share one footprint and one pin geometry, so swapping between them changes
 # no placement and no wire of a routed database. The ECO tries these swaps
-# before any repair that needs routing: setup by swapping combinational cells
-# on a failing setup path to the next faster flavour where the cell's hold
-# slack allows, hold by swapping them to the next slower flavour where its
-# setup slack allows. The swaps are made on the database (swapMaster), not by
-# the resizer: in R9d the resizer's Vt move, timing on global-route
-# estimates, routed again globally the nets around each cell it swapped and
-# dropped their wires (73 nets), and on placement estimates it stopped in
-# the global router's callback (signal 11).
+# before any repair that needs routing: setup by swapping the cells of each
+# failing setup path to the next faster flavour where their hold slack
+# allows, slew by swapping the drivers of pins over their limit, and hold by
+# swapping cells to the next slower flavour where their setup slack allows.
+# The swaps are made through the timer (replace_cell), not by the resizer:
+# in R9d the resizer's Vt move, timing on global-route estimates, routed
+# again globally the nets around each cell it swapped and dropped their
+# wires (73 nets), and on placement estimates it stopped in the global
+# router's callback (signal 11).
 
 # The next slower flavour's master of a cell, or "" if there is none.
 # XOR, XNOR and half-adder cells are left alone: their slow and fast
@@ -49,18 +50,12 @@ proc eco_vt_faster {master} {
   return ""
 }
 
-# Worst hold slack (ps) over a cell's output pins, at every corner
-proc eco_vt_hold_slack {inst} {
+# Worst slack (ps) over a cell's output pins, at every corner, min or max.
+# The cell is STA's instance, whose pins need no name lookup.
+proc eco_vt_cell_slack {cell delay} {
   set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} {
-      continue
-    }
-    set slack [get_property $pin slack_min]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack
     }
@@ -68,159 +63,153 @@ proc eco_vt_hold_slack {inst} {
   return $worst
 }
 
-# Worst setup slack (ps) over a cell's output pins, at every corner
-proc eco_vt_setup_slack {inst} {
-  set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-# Data-path cells of a hold path, from its endpoint back to the register or
-# port that launched it: combinational cells only, never the clock network
-proc eco_vt_path_cells {path_end block} {
+# Cells of a timing path from its endpoint back to its launching register or
+# port: the combinational cells and the two registers, never the clock
+# network. Each is a pair of the database's and STA's instance. STA's names
+# escape the brackets of generate blocks and the database's do not, so no
+# cell is looked up by name.
+proc eco_vt_path_cells {path_end} {
   set cells {}
+  set seen {}
   set pins [[$path_end path] pins]
-  foreach pin [lrange $pins 1 end] {
-    set name [get_full_name $pin]
-    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+  foreach pin $pins {
+    set cell [$pin instance]
+    if {$cell eq "NULL" || $cell eq ""} {
       break
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst eq ""} {
       break
     }
-    set master [$inst getMaster]
-    # The launching register ends the data path
-    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
-      break
+    if {![dict exists $seen $inst]} {
+      dict set seen $inst 1
+      lappend cells [list $inst $cell]
     }
-    if {[lsearch -exact $cells $inst] < 0} {
-      lappend cells $inst
+    if {$pin ne [lindex $pins 0] && [eco_vt_is_register $inst]} {
+      break
     }
   }
   return $cells
 }
 
-# Swaps to slower flavours until no hold path misses hold_margin (ps) or a
-# round swaps nothing. A swap stands only if the cell's setup slack stays at
-# or above setup_margin (ps). Returns the number of swaps.
-proc eco_vt_hold {hold_margin setup_margin {rounds 8}} {
-  set block [ord::get_db_block]
+# A cell takes another flavour through the timer, which keeps the cell's
+# timing graph and changes only its arcs. The database's own swapMaster,
+# called directly, left the timer with freed graph data: a slack query after
+# thirteen trial swaps crashed in the required-time search.
+proc eco_vt_swap {cell master} {
+  replace_cell $cell [lindex [get_lib_cells [$master getName]] 0]
+}
+
+proc eco_vt_is_register {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+}
+
+# Swaps in rounds. A round takes the cells of every path that misses its
+# margin, swaps each one that has a next flavour and at least 10 ps more
+# than its margin on the other check (hold for a setup swap, setup for a
+# hold swap), all at once, and reads the extraction again, which times the
+# whole design anew. The cells are not swapped and timed one by one: after
+# about twenty such swaps the timer fell back to computing every delay again
+# (minutes a query), and with the database's swapMaster it crashed.
+# Setup paths are found with scan enable and test mode at 0, guards are read
+# with both free, so that a faster register is held to the hold of its scan
+# path too. Margins in ps. Returns the number of swaps.
+proc eco_vt_repair {delay margin guard_margin spef {rounds 4}} {
+  set guard_delay [expr {$delay eq "max" ? "min" : "max"}]
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set path_ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+    if {$delay eq "max"} {
+      set_case_analysis 0 [get_ports {scan_en test_mode}]
+    }
+    set path_ends [find_timing_paths -path_delay $delay -slack_max $margin \
                      -group_path_count 100000 -endpoint_path_count 1]
-    if {[llength $path_ends] == 0} {
-      break
-    }
-    # The paths are read out before any swap: a swap rebuilds the cell's
-    # timing graph vertices, which the path objects point into
-    set paths {}
-    foreach path_end $path_ends {
-      lappend paths [eco_vt_path_cells $path_end $block]
-    }
     set path_count [llength $path_ends]
-    unset path_ends
-    set done {}
-    set round_swaps 0
-    foreach cells $paths {
-      foreach inst $cells {
-        if {[dict exists $done [$inst getName]]} {
-          continue
-        }
-        set old [$inst getMaster]
-        set new [eco_vt_slower [$old getName]]
-        if {$new eq ""} {
-          continue
-        }
-        if {[eco_vt_setup_slack $inst] < $setup_margin + 10} {
-          continue
-        }
-        $inst swapMaster $new
-        if {[eco_vt_setup_slack $inst] < $setup_margin} {
-          $inst swapMaster $old
-          continue
-        }
-        dict set done [$inst getName] 1
-        incr round_swaps
-        # One swap a path a round; the path is timed again in the next round
-        break
+    set cells {}
+    foreach path_end $path_ends {
+      foreach pair [eco_vt_path_cells $path_end] {
+        dict set cells [[lindex $pair 0] getName] $pair
       }
     }
-    utl::info FLW 911 "ECO hold Vt swaps, round $round: $path_count paths under $hold_margin ps, $round_swaps swaps"
-    incr swaps $round_swaps
-    if {$round_swaps == 0} {
+    unset path_ends
+    if {$delay eq "max"} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    if {$path_count == 0} {
+      break
+    }
+
+    # Guards are read before the first swap of the round
+    set chosen {}
+    set fastest 0
+    set guarded 0
+    dict for {name pair} $cells {
+      lassign $pair inst cell
+      set old [[$inst getMaster] getName]
+      set new [expr {$delay eq "max" ? [eco_vt_faster $old] : [eco_vt_slower $old]}]
+      if {$new eq ""} {
+        incr fastest
+      } elseif {[eco_vt_cell_slack $cell $guard_delay] < $guard_margin + 10} {
+        incr guarded
+      } else {
+        lappend chosen [list $cell $new]
+      }
+    }
+    foreach pair $chosen {
+      eco_vt_swap {*}$pair
+    }
+    eco_read_spef $spef
+    utl::info FLW 918 "ECO $delay Vt swaps, round $round: $path_count paths under $margin ps, [dict size $cells] cells on them, [llength $chosen] swapped, $fastest without a next flavour, $guarded held by the guard"
+    incr swaps [llength $chosen]
+    if {[llength $chosen] == 0} {
       break
     }
   }
   return $swaps
 }
 
-# Swaps to faster flavours, up to three cells a path a round, until no setup
-# path misses setup_margin (ps) or a round swaps nothing. A swap stands only
-# if the cell's hold slack stays at or above hold_margin (ps). The caller
-# sets the mode's case analysis. Returns the number of swaps.
-proc eco_vt_setup {setup_margin hold_margin {rounds 8}} {
-  set block [ord::get_db_block]
-  set swaps 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set path_ends [find_timing_paths -path_delay max -slack_max $setup_margin \
-                     -group_path_count 100000 -endpoint_path_count 1]
-    if {[llength $path_ends] == 0} {
-      break
-    }
-    set paths {}
-    foreach path_end $path_ends {
-      lappend paths [eco_vt_path_cells $path_end $block]
-    }
-    set path_count [llength $path_ends]
-    unset path_ends
-    set done {}
-    set round_swaps 0
-    foreach cells $paths {
-      set path_swaps 0
-      foreach inst $cells {
-        if {$path_swaps >= 3} {
-          break
-        }
-        if {[dict exists $done [$inst getName]]} {
-          continue
-        }
-        set old [$inst getMaster]
-        set new [eco_vt_faster [$old getName]]
-        if {$new eq ""} {
-          continue
-        }
-        if {[eco_vt_hold_slack $inst] < $hold_margin + 10} {
-          continue
-        }
-        $inst swapMaster $new
-        if {[eco_vt_hold_slack $inst] < $hold_margin} {
-          $inst swapMaster $old
-          continue
-        }
-        dict set done [$inst getName] 1
-        incr round_swaps
-        incr path_swaps
-      }
-    }
-    utl::info FLW 918 "ECO setup Vt swaps, round $round: $path_count paths under $setup_margin ps, $round_swaps swaps"
-    incr swaps $round_swaps
-    if {$round_swaps == 0} {
-      break
+# Pins over their slew limit at the slow corner, read from the timer's own
+# report. The count is compared with the timer's, so that a line the pattern
+# does not read fails the step instead of passing it.
+proc eco_vt_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
     }
   }
-  return $swaps
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} {
+    utl::error FLW 919 "ECO: read [llength $pins] pins over their slew limit where the timer counts $count"
+  }
+  return $pins
+}
+
+# The driver of each pin over its slew limit takes the next faster flavour
+# where its hold slack is 10 ps or more above the margin. The caller reads
+# the extraction again. Returns the number of swaps.
+proc eco_vt_slew {hold_margin} {
+  set chosen {}
+  foreach name [eco_vt_slew_pins] {
+    set pin [get_pins $name]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [$driver instance]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $chosen $inst]} {
+        continue
+      }
+      set new [eco_vt_faster [[$inst getMaster] getName]]
+      if {$new eq "" || [eco_vt_cell_slack $cell min] < $hold_margin + 10} {
+        continue
+      }
+      dict set chosen $inst [list $cell $new]
+    }
+  }
+  dict for {inst pair} $chosen {
+    eco_vt_swap {*}$pair
+  }
+  utl::info FLW 920 "ECO slew Vt swaps: [dict size $chosen] drivers"
+  return [dict size $chosen]
 }

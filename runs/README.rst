@@ -57,6 +57,8 @@ its own extraction; its detailed route ran the router's first pass only.
    C15   tree         4      +0.1 (11)   n/a         n/a         n/a       n/a    n/a         route_r9.rst
    R9d   route        4      -27.7 (15)  -0.18       -4.7        0         0      n/a         route_r9.rst
    R9df  final        4      -7.5        -0.015      -14.3       0         (16)   n/a         route_r9.rst
+   R9e   eco          4      -4.3 (17)   -0.0085     +3.7        0         0      n/a         route_r9.rst
+   R10   route        4      -51.0       -1.92       +12.2       0         (18)   n/a         route_r9.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -102,6 +104,12 @@ sign-off run with its own extraction. The first version of that ECO step
 left 73 nets without wires (see the record), so routing, LVS and the
 parasitics check fail on them and the slack figures on those nets are not
 those of a routed net.
+
+(17) R9d's routed database through the reworked ECO stage (threshold-voltage
+swaps in rounds), timed on the flow's extraction after the swaps.
+
+(18) The present tree stage (C15) and global route from P8's placement;
+not routed.
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
 standard cells with taps (P rows), or of the final standard cells (R5f). P1r is P1 again from its global

@@ -423,3 +423,132 @@ the run's figures with ``runs/signoff.csv``, which still holds R5's; it is
 renewed by a whole run with ``--record``, which was not made. The workload
 power of this run is 63.0 mW at TT, an estimate since the SRAMs have
 typical views only.
+
+5. R9e: the ECO in rounds of swaps
+==================================
+
+R9e is R9d's routed database (``5_3_fillcell.odb``, no router violation)
+through the reworked ECO stage of this commit, then the flow's final and
+GDS stages. Each ECO run below read the routed database and the flow's
+extraction of it in a session of its own.
+
+5.1 Causes of the weak swaps
+----------------------------
+
+Run 4 had swapped only 9 cells because its path walk looked each cell up by
+the name that the timer printed, which escapes the brackets of generate
+blocks (``g_engine\[0\]``) where the database's names do not. Every cell
+inside a generate block was missed, and the walk stopped at the first one,
+so the paths of engine 0 gave no candidate at all. The walk now takes each
+cell from its pin object and asks the timer for the database instance.
+
+Two ways of timing each swap on its own were then tried and dropped:
+
+.. table:: ECO runs on R9d, continued (setup at SS, hold at FF, ps)
+
+   ====  ==============================================  ======================  ==========================
+   Run   Step                                            In the session          Result
+   ====  ==============================================  ======================  ==========================
+   5     one cell at a time, swapMaster on the           n/a                     crashed in the
+         database, slack read at the endpoint                                    required-time search
+   6     one cell at a time, swap through the timer      n/a                     stopped: after 20 trials
+         (``replace_cell``)                                                      each query recomputed
+                                                                                 every delay
+   8     rounds: all cells of the failing paths at        -8.7, +3.7              written; 0 pins over
+         once, then the extraction read again                                    the slew limit
+   9     as 8, registers included, guards read with       -4.3, +3.7              written (R9e)
+         scan enable free
+   ====  ==============================================  ======================  ==========================
+
+Run 5 gained 1.2 to 26.9 ps a swap on its first 13 trials, each timed in
+milliseconds, then stopped inside the timer's required-time search on a
+freed block. Run 6 swapped through the timer and passed that point, but
+after 20 trials a slack query fell back to computing every delay of the
+design again, minutes a query. The step now works in rounds: each round
+takes the cells of every path that misses the margin, swaps all those with
+a next flavour whose other check has 10 ps beyond its margin, and reads the
+extraction again, which times the design anew. Setup paths are found with
+scan enable and test mode at 0 and the guards are read with both free, so
+that a register made faster is held to the hold of its scan path too. The
+drivers of pins over their slew limit take the next faster flavour, and
+hold is then repaired the same way with the next slower flavour.
+
+5.2 Result
+----------
+
+.. code-block:: text
+
+   [INFO FLW-0901] ECO before: setup -27.7 ps (TNS -179.9 ps), hold -4.7 ps
+   [INFO FLW-0918] ECO max Vt swaps, round 1: 32 paths under 2 ps, 433 cells on them, 153 swapped, 280 without a next flavour, 0 held by the guard
+   [INFO FLW-0918] ECO max Vt swaps, round 2: 3 paths under 2 ps, 57 cells on them, 2 swapped, 55 without a next flavour, 0 held by the guard
+   [INFO FLW-0918] ECO max Vt swaps, round 3: 2 paths under 2 ps, 31 cells on them, 0 swapped, 31 without a next flavour, 0 held by the guard
+   [INFO FLW-0920] ECO slew Vt swaps: 1 drivers
+   [INFO FLW-0918] ECO min Vt swaps, round 1: 5 paths under 3 ps, 17 cells on them, 10 swapped, 7 without a next flavour, 0 held by the guard
+   [INFO FLW-0901] ECO after Vt swaps: setup -4.3 ps (TNS -8.5 ps), hold 3.7 ps
+   [INFO FLW-0914] ECO: 166 cells changed flavour, 155 for setup, 1 for slew and 10 for hold; 0 pins over their slew limit
+   [WARNING FLW-0916] ECO: setup -4.3 ps, hold 3.7 ps and 0 pins over their slew limit after threshold-voltage swaps; routing repair left out (RDOQ_ECO_ROUTE = 0)
+   g_engine[0].u_engine/d_chosen[33]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL) 1395.33 1399.67   -4.34 (VIOLATED)
+
+.. table:: R9d's routed database before and after the ECO (flow extraction)
+
+   ===========================  ==========  ==========  ==========
+   Figure                       Before      Run 8       Run 9
+   ===========================  ==========  ==========  ==========
+   Setup at SS (ps)             -27.7       -8.7        -4.3
+   TNS at SS (ps)               -179.9      -17.2       -8.5
+   Failing setup endpoints      32          2           2
+   Hold at FF (ps)              -4.7        +3.7        +3.7
+   Pins over the slew limit     5           0           0
+   Cells swapped                n/a         143         166
+   ===========================  ==========  ==========  ==========
+
+No footprint changed and no net lost its wires (the stage's checks passed).
+Run 8, extracted again and timed in a new session, gave the same setup and
+hold figures as in its own session. Hold closed by swapping the two
+launching registers of the scan inputs of engine 0's decision stage, and
+eight other cells, to their next slower flavour. The five pins over the
+slew limit shared one driver.
+
+The two paths that still miss run from a state register of engine 0's
+decision stage (``g_state[3].lower``) to ``d_chosen[33]`` and
+``d_chosen[34]``. Every cell on them is now SLVT, including both
+registers, so no swap is left. Their launching clock arrives 75 ps after
+the capturing one (483.6 against 408.7 ps at SS, 30.1 ps of it common),
+and the path holds 25 cells, one of them an AOI221x1 with a 149 ps output
+slew into 9.5 fF. Closing them needs a larger cell there, which needs
+routing, or less skew between the two registers of the decision stage.
+The same endpoints led the setup misses of C15's global route (5.3).
+
+The step's count of slew violators against the timer's own count
+(FLW 919) was seen to fail on a small netlist with an input transition of
+1e39 ps, which the timer prints as ``inf``. No realistic input tried (two
+corners, two modes, clock-path limits, bracketed and escaped names, units
+settings) made the two differ.
+
+5.3 C15's tree at global route (R10)
+------------------------------------
+
+R10 is the present flow's tree stage (C15) and global route, run from the
+saved placement of P8 (the stamps of synthesis to placement were valid) on
+8 threads: 16 minutes for the tree and 49 for the global route and its
+repairs. The tree stage gave the same figures as trial C15 (681 cells
+resized in its setup repair, 6,042 hold buffers). The global route had no
+overflow (M2 at 59.6% of its tracks), and after its repairs:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 3073 instances: 498 up, 0 up match, 0 down, 2575 VT
+   [INFO RSZ-0032] Inserted 590 hold buffers.
+   tns max -1915.6
+   wns max -51.0
+   worst slack min 12.2
+   g_engine[0].u_engine/d_chosen[27]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1415.23 1466.18  -50.95 (VIOLATED)
+   TT clock pins 20833, over 60 ps: 15, worst 83.29126 {u_out/lvl_data[88]$_DFFE_PP_/CLK} SDFHx1_ASAP7_75t_L
+
+Setup is 24 ps worse than R9's global route (-26.8 ps), all of it on engine
+0's ``d_chosen`` stage, and 15 register clock pins exceed 60 ps at TT on
+global-route parasitics (the probe of section 1 used placement
+parasitics, on which C15 had one). The worst are the output registers
+``u_out/lvl_data`` on one leaf of the north tap, as in R9d's sign-off.
+C15's tree therefore closes neither target at this stage, and R10 was not
+routed. The record of R9e (R9's tree) stands as the best routed database.
