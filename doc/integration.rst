@@ -17,9 +17,10 @@ The block's signal wires lie on M1 to M7, and its supply pins are its M7
 straps. M8 and M9 carry no shape of the block and are left to the top for
 its power grid. The top must not place wires on M7 or below over the block.
 
-The block has not yet signed off. Figures named after run R5 come from its
-first routed database and will be renewed from the final database and its
-clock tree.
+The block has not yet signed off. The figures below come from run R9e, the
+best routed database, whose whole sign-off run leaves setup (4.3 ps on two
+internal endpoints of engine 0) and the clock-pin slew at TT (8 pins over
+60 ps) open. No port path is among the misses.
 
 2. Pins
 =======
@@ -87,22 +88,20 @@ block's mean arrival, that is, it treats each clock pin as a sink with the
 latency below. The hand-off timing models include this latency in their
 arcs.
 
-The figures below come from run R5 with the flow's extraction (``make
-port-clock-report``). The port registers' spread is the range of their
-arrival around the mean, on the functional ports and with the scan ports
-added. They will be renewed from the final tree. The present tree (run C10,
-``runs/clock_tree_c10.rst``) has a mean arrival of 478.4 ps at SS and
-288.7 ps at FF on placement parasitics.
+The figures below come from run R9e, the best routed database, with the
+flow's extraction (``make port-clock-report``). The port registers' spread
+is the range of their arrival around the mean of all flops, on the
+functional ports and with the scan ports added.
 
-.. table:: Clock latency at the pins (run R5, to be renewed)
+.. table:: Clock latency at the pins (run R9e)
 
    ========  ======  =================  ======================  ======================
    Clock     Corner  Mean arrival (ps)  Port registers (ps)     With scan ports (ps)
    ========  ======  =================  ======================  ======================
-   clk       SS      536.3              -31.2 to +36.9          -48.4 to +43.7
-   clk       FF      323.3              -14.8 to +26.3          -20.9 to +33.7
-   cfg_clk   SS      72.3               -1.5 to +2.4            -1.5 to +2.4
-   cfg_clk   FF      41.5               -1.2 to +2.3            -1.2 to +2.3
+   clk       SS      432.2              -22.7 to +29.3          -28.3 to +29.3
+   clk       FF      268.3              -10.5 to +24.1          -12.2 to +24.1
+   cfg_clk   SS      143.3              -7.8 to +3.4            -7.8 to +3.4
+   cfg_clk   FF      79.2               -6.0 to +2.7            -6.0 to +2.7
    ========  ======  =================  ======================  ======================
 
 Every port path reaches flops only, and no SRAM, so none of these figures
@@ -170,13 +169,10 @@ from its M7 pins. Its drop analysis takes each SRAM's power from its
 Liberty view and adds 2.0 mW per coefficient bank, 2.5 mW for the snapshot
 bank and 1.5 mW per rate table (4.84 mW in all per coefficient bank). The
 top keeps its own path, from the bumps through its M9 and M8 to the block's
-M7 pins, within the other 1.5%. In run R5, with M7 straps every 10.8 um, the
-block's own drop was 2.54% on VSS and 2.20% on VDD, worst at the coefficient
-bank ``u_bank_b1``. With the present grid rebuilt on a copy of R5's final
-database, sign-off's analysis read 0.96% on VSS and 0.76% on VDD
-(``runs/placement_p7.rst``). No final database with the present grid has
-been analysed yet. The SRAM part of that drop rests on the given macro powers,
-not on a model of the macros, and is an estimate.
+M7 pins, within the other 1.5%. In run R9e, the best routed database,
+sign-off's analysis read 0.95% (6.64 mV) on VSS and 0.75% (5.25 mV) on VDD,
+worst at the coefficient bank ``u_bank_b0``. The SRAM part of that drop
+rests on the given macro powers, not on a model of the macros, and is an estimate.
 
 7. Host programming
 ===================
@@ -222,35 +218,32 @@ extracted parasitics, and when a stage or a section of the figures is
 missing at either corner. ``make network-report-fails`` shows each of these
 failures.
 
-The table below is run R5, timed on its final database with the extraction
-of R5's sign-off run. Lengths are in um and slack in ps, the worse of each
-stage's input and output side.
+The table below is run R9e, the best routed database, timed with the
+extraction of R9e's sign-off run (``runs/handoff_r9e.rst``). Lengths are in
+um and slack in ps, the worse of each stage's input and output side.
 
-.. table:: Network stages (run R5, to be renewed)
+.. table:: Network stages (run R9e)
 
    ===============  =========  =======  ========  ========  =======  ========  =======
    Stage            Registers  In (um)  Out (um)  Setup SS  Hold SS  Setup FF  Hold FF
    ===============  =========  =======  ========  ========  =======  ========  =======
-   lane 0 result    84         24.2     61.6      -14.1     20.4     430.9     -5.5
-   lane 1 result    84         17.7     72.1      -6.3      13.1     420.0     1.2
-   lane 2 result    84         33.8     69.4      1.3       18.4     438.2     3.7
-   lane 3 result    84         55.5     70.6      -13.3     19.1     407.2     1.0
-   thread buffer 0  1354       162.7    41.3      187.4     19.1     548.2     -5.5
-   thread buffer 1  1354       162.7    42.8      190.6     25.8     568.7     -5.8
-   thread buffer 2  1354       162.7    41.5      192.1     25.9     559.0     -7.1
-   thread buffer 3  1354       162.7    42.5      173.0     13.1     552.5     0.1
+   lane 0 result    84         129.4    67.1      14.4      31.5     418.9     10.5
+   lane 1 result    84         52.1     94.8      15.8      39.4     414.4     9.7
+   lane 2 result    84         98.2     60.0      42.2      39.4     433.2     4.0
+   lane 3 result    84         96.3     122.1     21.1      28.1     399.2     10.1
+   thread buffer 0  1354       145.2    75.1      260.5     26.7     586.5     9.3
+   thread buffer 1  1354       143.9    59.0      248.0     26.7     587.0     9.3
+   thread buffer 2  1354       145.2    83.3      262.3     26.9     582.5     8.2
+   thread buffer 3  1354       143.9    67.5      249.3     14.5     587.0     8.2
    ===============  =========  =======  ========  ========  =======  ========  =======
 
-The worst stage, lane 0's result register at -14.1 ps of setup at SS, is
-limited by the lane's own squarer and not by the network's wires. Its path
-from the lane's error register takes about 950 ps from clock to D on nets of
-at most 24.2 um, and its capture branch arrives 67 ps before the launching
-one, while the transport from the lane result registers to the thread
-buffers keeps at least 466 ps. The 162.7 um net into every thread buffer is
-one buffered lane result bit that four slots of each buffer take. At FF the
-thread buffers miss hold by up to 7.1 ps, on a scan input fed from engine 0
-and on the transport from lane 0, whose thread buffer branch arrives 63 ps
-after the lane's.
+Every stage meets setup and hold at both corners. The worst stage is lane
+0's result register, with 14.4 ps of setup at SS on its input side, the
+path from the lane's own logic into ``result[69]``, which was not read one
+by one. The transport from the lane results to the thread buffers keeps at
+least 248 ps at SS over nets of up to 145.2 um. The 145.2 um
+net into thread buffers 0 and 2 is one buffered lane result bit that four
+slots of each buffer take.
 
 10. Hand-off views
 ==================
@@ -282,6 +275,14 @@ the functional mode, so the models have no arcs on them.
 The block is one flat level with no hardened partition inside it, so the
 models are checked against the block's own timing only. The top's flat
 timing across its own hierarchy is the top's task.
+
+The views of run R9e were built this way and loaded once under a small top
+(``tests/cases/rdoq_top.v``), with the LEF and Liberty read by OpenROAD
+together with the kit's and the netlist linked against them. Every pin of
+the abstract has its arc in both models, and the top's paths through the
+ports ``coef_valid``, ``lvl_valid``, ``reg_req`` and ``reg_ack`` met setup
+and hold at both corners, the least being 24.9 ps of hold through
+``lvl_valid`` at FF (``runs/handoff_r9e.rst``, section 4).
 
 The kit's extraction rules hold a single corner, so the two SPEF files carry
 the same extraction. The constraints are read on the final database and

@@ -37,9 +37,6 @@ set block [ord::get_db_block]
 set setup_margin $::env(RDOQ_ECO_SETUP_MARGIN)
 set hold_margin  $::env(RDOQ_ECO_HOLD_MARGIN)
 
-# Global-route estimates for any net the repair creates or changes; the
-# extraction then replaces them on every existing net
-estimate_parasitics -global_routing
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 lassign [eco_report "before"] setup hold
 
@@ -142,6 +139,13 @@ proc eco_snapshot {block} {
   return $state
 }
 
+# Global-route estimates for any net the repair creates or changes; the
+# extraction is read again over them on every existing net. They are set up
+# only here: with the global router set up from the start, a session that
+# had swapped cells through the timer crashed on its way out (signal 11 in
+# the global router's destructor).
+estimate_parasitics -global_routing
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 remove_fillers
 set before [eco_snapshot $block]
 global_route -start_incremental

@@ -9,7 +9,7 @@
 # failing setup path to the next faster flavour where their hold slack
 # allows, slew by swapping the drivers of pins over their limit, and hold by
 # swapping cells to the next slower flavour where their setup slack allows.
-# The swaps are made through the timer (replace_cell), not by the resizer:
+# The swaps are made on the database (swapMaster), not by the resizer:
 # in R9d the resizer's Vt move, timing on global-route estimates, routed
 # again globally the nets around each cell it swapped and dropped their
 # wires (73 nets), and on placement estimates it stopped in the global
@@ -92,12 +92,13 @@ proc eco_vt_path_cells {path_end} {
   return $cells
 }
 
-# A cell takes another flavour through the timer, which keeps the cell's
-# timing graph and changes only its arcs. The database's own swapMaster,
-# called directly, left the timer with freed graph data: a slack query after
-# thirteen trial swaps crashed in the required-time search.
+# A cell takes another flavour on the database, whose callbacks update the
+# timer. Swaps are made in batches and timed only after the extraction is
+# read again: a slack query between single swaps crashed after thirteen of
+# them, and the timer's replace_cell, timed the same way, crashed in a later
+# round or, with the global router set up, on the session's exit.
 proc eco_vt_swap {cell master} {
-  replace_cell $cell [lindex [get_lib_cells [$master getName]] 0]
+  [sta::sta_to_db_inst $cell] swapMaster $master
 }
 
 proc eco_vt_is_register {inst} {
@@ -110,7 +111,7 @@ proc eco_vt_is_register {inst} {
 # hold swap), all at once, and reads the extraction again, which times the
 # whole design anew. The cells are not swapped and timed one by one: after
 # about twenty such swaps the timer fell back to computing every delay again
-# (minutes a query), and with the database's swapMaster it crashed.
+# (minutes a query), or crashed.
 # Setup paths are found with scan enable and test mode at 0, guards are read
 # with both free, so that a faster register is held to the hold of its scan
 # path too. Margins in ps. Returns the number of swaps.

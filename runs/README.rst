@@ -59,6 +59,7 @@ its own extraction; its detailed route ran the router's first pass only.
    R9df  final        4      -7.5        -0.015      -14.3       0         (16)   n/a         route_r9.rst
    R9e   eco          4      -4.3 (17)   -0.0085     +3.7        0         0      n/a         route_r9.rst
    R10   route        4      -51.0       -1.92       +12.2       0         (18)   n/a         route_r9.rst
+   R9ef  final        4      -4.3        -0.0085     +0.08       0         0      20,761      handoff_r9e.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -110,6 +111,10 @@ swaps in rounds), timed on the flow's extraction after the swaps.
 
 (18) The present tree stage (C15) and global route from P8's placement;
 not routed.
+
+R9ef is R9e's final database timed by the whole sign-off run with its own
+extraction; hold is the worst over SS, TT and FF (+3.2 ps at FF), and the
+area is sign-off's cell area.
 
 Areas are of the synthesized netlist with macros (S rows) or of the placed
 standard cells with taps (P rows), or of the final standard cells (R5f). P1r is P1 again from its global

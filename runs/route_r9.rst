@@ -428,7 +428,7 @@ typical views only.
 ==================================
 
 R9e is R9d's routed database (``5_3_fillcell.odb``, no router violation)
-through the reworked ECO stage of this commit, then the flow's final and
+through the reworked ECO stage of commit ``494c7bd``, then the flow's final and
 GDS stages. Each ECO run below read the routed database and the flow's
 extraction of it in a session of its own.
 
@@ -552,3 +552,40 @@ parasitics, on which C15 had one). The worst are the output registers
 ``u_out/lvl_data`` on one leaf of the north tap, as in R9d's sign-off.
 C15's tree therefore closes neither target at this stage, and R10 was not
 routed. The record of R9e (R9's tree) stands as the best routed database.
+
+5.4 The ECO session's exit
+--------------------------
+
+Run 9 wrote R9e's database and then ended in signal 11, so the make of the
+stage failed although its outputs were complete. Run 10, the same script
+under a debugger, gave the same figures and stopped at the same place:
+
+.. code-block:: text
+
+   Thread 1 "openroad.bin" received signal SIGSEGV, Segmentation fault.
+   #1  0x000055555817c672 in grt::GlobalRouter::~GlobalRouter() ()
+   #2  0x0000555556230dec in ord::OpenRoad::~OpenRoad() ()
+
+The global router had been set up at the start of the session for the
+estimates of the routing repair, which the swaps do not need. Three
+variants of the step were then run, each on R9d's routed database:
+
+.. table:: ECO runs on the session's exit
+
+   ====  ================================================  =====================================
+   Run   Step                                              Result
+   ====  ================================================  =====================================
+   11    swaps through the timer, no global router          signal 11 in the second setup round
+   13    swaps through the timer, placement estimates       signal 11 after the second setup round
+   12    swaps on the database (swapMaster) in the same     clean exit; database identical byte
+         rounds, no global router                          for byte to run 9's
+   ====  ================================================  =====================================
+
+The stage of this commit is run 12's: the swaps are made on the database in
+batches, each followed by a new read of the extraction, and the global
+router is set up only for the routing repair (``RDOQ_ECO_ROUTE`` at 1).
+Its database is the one that R9e's final stages, sign-off and hand-off
+used, so their figures stand for it. Run 12 passed once; the crashes of
+runs 5, 9, 10, 11 and 13 show that the timer's handling of swapped cells is
+fragile, and a future change to the step should be run through the whole
+stage again.

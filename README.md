@@ -9,56 +9,59 @@ quantize lanes, two rate engines around a permutation network, and seven SRAM
 macros, in a 5:1 strip between the forward transform (south) and the entropy
 coder (north).
 
-![Layout of run R9d](doc/figures/layout.png)
+![Layout of run R9e](doc/figures/layout.png)
 
-The picture shows R9d's final database (`flow/layout_picture.py`,
+The picture shows R9e's final database (`flow/layout_picture.py`,
 which `make layout-picture` runs on the final database), each unit's cells
 in its colour and the SRAMs outlined: the coefficient banks on the south
 edge, the rate tables and the snapshot bank on the north, the engines beside
 their rate tables and the lanes and the network between them.
 
-**The block is not signed off.** Run R9d (record `runs/route_r9.rst`,
-section 4) took R9's global-route database (flow of commit `84b52e6`)
-through the present route stage to a detailed route with no violation, in
-3 hours 7 minutes on 14 threads, and then through the ECO, final and GDS
-stages and a whole `signoff` run (flow and figures of this commit). DRC,
-IR drop, equivalence, gate-level simulation, bench, coverage and mutants
-pass on it. It misses setup by 7.5 ps on 2 endpoints and hold by 14.3 ps
-at FF, 5 pins are over the slew limit and 8 clock pins over the 60 ps
-clock-pin slew limit, and 73 nets are open: the first version of the
-ECO's threshold-voltage step dropped their wires, which the step now
-checks for. Every miss stands in `signoff/pending` with its figure. The
-present tree stage (C15) has not been routed. Timing figures rest on the
-SRAMs' typical-only views, derated by 10%, and are estimates.
+**The block is not signed off.** The best routed database is run R9e
+(records `runs/route_r9.rst`, sections 4 and 5, and `runs/handoff_r9e.rst`):
+R9's global route (flow of commit `84b52e6`) routed to no router violation
+(R9d), then the post-route ECO of commit `494c7bd`, which repairs by
+threshold-voltage swaps alone, and the final and GDS stages. The whole
+`signoff` run on it gives SIGNOFF FAIL with two checks open: setup misses
+by 4.3 ps at SS on 2 endpoints of engine 0's decision stage, where every
+cell is already SLVT, and 8 register clock pins exceed the 60 ps clock-pin
+slew limit at TT. Routing, DRC, LVS, parasitics, hold at every corner,
+slew and capacitance, IR drop, equivalence, gate-level simulation, bench,
+coverage and mutants pass, and the project's scan, four-state and SLVT
+checks pass on the final database. Each miss stands in `signoff/pending`
+with its figure. The release run (the whole `make signoff` from a clean
+build) has not been made: the flow takes about 7 hours here. Timing and
+power figures rest on the SRAMs' typical-only views, derated by 10%, and
+are estimates.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | sign-off: WNS -7.5 ps, 2 endpoints, TNS -14.8 ps after 25 threshold-voltage swaps (R9d); routed, before the ECO: -27.7 ps on 32 endpoints (flow extraction) | R9d | open |
-| Hold | 0 ps at every corner | sign-off: -14.3 ps at FF, 13 endpoints, worst through nets the ECO left open (R9d); routed, before the ECO: -4.7 ps on two scan inputs (flow extraction) | R9d | open |
-| Port registers | within the locked bound of the mean arrival | -31.2 to +36.9 ps at SS on the functional ports, -48.4 to +43.7 ps with scan; sign-off passes | R5 | met |
-| Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | insertion 440.7 ps at SS, 264.2 ps at FF; 1 of 38 targets missed at SS (engine 1 spread 61.7 ps), none at FF | R9 tree | open |
-| Clock-pin slew | 60 ps at TT | sign-off: 8 of 20,536 pins over, worst 77.2 ps (R9d, R9's tree); the present tree stage (trial C15): 1 pin over at 63.9 ps on estimated parasitics, not routed | R9d, C15 | open |
-| Slew | Liberty's and the SDC's limits | sign-off: 5 pins over 320 ps at SS, worst 324.5 ps (R9d), against 711 and 497 ps in R5 | R9d | open |
+| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | sign-off: WNS -4.3 ps, 2 endpoints, TNS -8.5 ps after 166 threshold-voltage swaps (R9e); routed, before the ECO: -27.7 ps on 32 endpoints (flow extraction) | R9e | open |
+| Hold | 0 ps at every corner | sign-off: +0.08 ps at SS, +5.0 ps at TT, +3.2 ps at FF, both modes (R9e); routed, before the ECO: -4.7 ps on two scan inputs (flow extraction) | R9e | met |
+| Port registers | within the locked bound of the mean arrival | -22.7 to +29.3 ps at SS on the functional ports, -28.3 to +29.3 ps with scan; sign-off passes (29.3 ps against 50) | R9e | met |
+| Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | routed: insertion 432.2 ps at SS, 268.3 ps at FF; 6 of 38 targets missed at SS (engine 0 spread 78.7 ps, engine 1 60.2, lane 3 68.7, three coefficient-input-to-lane pairs up to 23.9), 3 at FF | R9e | open |
+| Clock-pin slew | 60 ps at TT | sign-off: 8 of 20,536 pins over, worst 77.2 ps (R9e, R9's tree); the present tree stage (C15) at global route: 15 pins over, worst 83.3 ps, not routed | R9e, R10 | open |
+| Slew, capacitance | Liberty's and the SDC's limits | sign-off: 0 pins over at every corner, worst 314.5 ps against 320 at SS; every port buffered | R9e | met |
 | Global route | no overflow on M2 to M7 | no overflow, M2 at 59.3% of its tracks | R9 | met |
-| Detailed route, DRC | routed, DRC clean | router: 0 violations after 7 passes, 3 h 7 min on 14 threads (R9d); sign-off: DRC passes on the judged rules, the routing check fails only on the 73 nets the ECO left open | R9d | open |
-| LVS | clean | no short; 73 nets open where the ECO dropped wires (R9d) | R9d | open |
-| Static IR drop | 1.5% per rail (block share of 3%) | sign-off: VSS 0.95%, VDD 0.75% | R9d | met |
-| Workload power | estimate | 63.0 mW at TT (sign-off, SRAMs on typical views) | R9d | estimate |
-| Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists) | R9d | met |
-| Equivalence, RTL match, structure, crossings | sign-off checks | pass on the final netlist | R9d | met |
+| Detailed route, DRC | routed, DRC clean | router: 0 violations after 7 passes, 3 h 7 min on 14 threads (R9d); sign-off: routing (0 opens, 0 shorts, 0 rule violations) and DRC pass | R9e | met |
+| LVS | clean | sign-off: 0 shorts, 0 of 148,649 nets open (the kit has no LVS deck: metal and vias traced to the cells' pins) | R9e | met |
+| Static IR drop | 1.5% per rail (block share of 3%) | sign-off: VSS 0.95% (6.64 mV), VDD 0.75% (5.25 mV), worst at `u_bank_b0` (estimate: SRAM powers as given) | R9e | met |
+| Workload power | estimate | 63.1 mW at TT on `test=workload` (sign-off, SRAMs on typical views) | R9e | estimate |
+| Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists) | R9e | met |
+| Equivalence, RTL match, structure, crossings | sign-off checks | pass on the final netlist | R9e | met |
 | 32x32 latency, 4 lanes | 288 cycles | 285 cycles | bench `test=workload` | met |
 | 32x32 interval, 4 lanes | 288 cycles | 258 cycles | bench `test=workload` | met |
 | 32x32 latency and interval, 8 lanes | 160 cycles | 158 and 130 cycles | `tests/lanes.sh 8` | met |
-| SLVT share | 35% of cells | 16.9% of 153,243 cells at global route; 20.3% final (R5) | R9, R5 | met |
-| Scan | 16 chains shift on the final netlist | 16 chains, 0 mismatches | R5 final | met |
-| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis of the frozen RTL; 137,433 with the present RTL and AO221 and AO32 kept out (S5a), 153,243 at global route | S4, S5a, R9 | met |
-| Utilization | 46% at the floorplan (+-1) | 46.93% at the floorplan with the present RTL (S5a); 47.53% after placement (P8); 49.2% final (R5) | S5a, P8, R5 | met |
+| SLVT share | 35% of cells | 17.5% of the final cells (`make slvt-share`) | R9e | met |
+| Scan | 16 chains shift on the final netlist | 16 chains, 0 mismatches (`make scan-shift`) | R9e | met |
+| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis of the frozen RTL; 137,433 with the present RTL and AO221 and AO32 kept out (S5a), 153,243 at global route (R9); 148,211 cells of the three threshold flavours in the final database (R9e) | S4, S5a, R9, R9e | met |
+| Utilization | 46% at the floorplan (+-1) | 46.93% at the floorplan with the present RTL (S5a); 47.53% after placement (P8); 49.63% final, standard cells, taps and macros (R9e) | S5a, P8, R9e | met |
 | Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
 | Region density | within 10 points of the block | west end 31.0% against 42.2% | P6 | open |
 | Bench coverage | 90% of lines and branches | 100% of lines (784), 100% of branches (371) | sign-off on the present RTL and bench | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on R9d: 20 checks pass; routing and lvs open on the 73 open nets only, parasitics on the same nets, slack, clocks and electrical open, record fails (still R5's figures) | R9d | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on R9e: 22 checks pass; slack (setup) and clocks (clock-pin slew) open; routing, lvs, parasitics and electrical failed only on their stale pending rows, since removed | R9e | open |
 
 ## Open items
 
@@ -70,23 +73,26 @@ SRAMs' typical-only views, derated by 10%, and are estimates.
   A restarted router spends whole passes checking before it repairs
   (`runs/drt_study.rst`), so the route is not split. Cell padding did not
   make the router's passes cheaper on a single lane (same section 3.2).
-- ECO: routing again after an ECO costs two to three of the router's
-  passes here (`runs/drt_study.rst`, section 3.3), so the ECO stage repairs
-  by threshold-voltage swaps, which change no wire, and leaves the repair
-  with new buffers out (`RDOQ_ECO_ROUTE = 0`). Its first version used the
-  resizer's Vt move, which dropped the wires of 73 nets in R9d; the step
-  now makes its swaps on the database and checks that no net lost its
-  wires. On R9d that version kept every wire but reached only setup
-  -27.7 ps (TNS -169.5 ps) where the resizer's swaps had reached -8.7 ps,
-  and it has not been through a sign-off run. Hold at
-  the coefficient input ports and two scan inputs of engine 0, and setup in
-  engine 0's sum and decision stages, are what is left to close.
-- Clock tree: R9d's routed tree leaves 8 clock pins over 60 ps at TT (worst
-  77.2 ps, `u_coef_in`); the present tree stage (C15) left 1 pin over on
-  estimated parasitics and misses the engine 0 and coefficient input
-  spreads at SS. C15's tree has not been routed.
-- Slew: 5 pins over 320 ps at SS (worst 324.5 ps) on engine 0's thread
-  words.
+- Setup: 2 endpoints of engine 0's decision stage (`d_chosen[33]` and
+  `[34]`) miss by 4.3 ps at SS after the ECO. Every cell on both paths is
+  SLVT, registers included, so no threshold-voltage swap is left; the
+  launching state register's clock arrives 75 ps after the capturing one.
+  A larger cell on the path needs routing, which the ECO leaves out
+  (`RDOQ_ECO_ROUTE = 0`) because routing again after an ECO costs two to
+  three of the router's passes here (`runs/drt_study.rst`, section 3.3).
+  Less skew between the decision stage's registers is the other way.
+- ECO stage: the swaps are made on the database in batches, each timed
+  after a new read of the extraction. Swaps timed one at a time, or made
+  through the timer's `replace_cell`, crashed the session (signal 11) in
+  five of seven runs (`runs/route_r9.rst`, sections 5.1 and 5.4); the
+  present form ran once cleanly on R9d, with a database identical to
+  R9e's. R9e's database itself came from a run that crashed on its exit
+  after writing it.
+- Clock tree: R9's routed tree leaves 8 clock pins over 60 ps at TT (worst
+  77.2 ps, `u_coef_in/start_qp[0]`) and misses 6 of 38 tree targets at SS.
+  The present tree stage (C15), which had one pin over on placement
+  parasitics, has 15 over (worst 83.3 ps) and setup at -51.0 ps on
+  global-route parasitics (R10), so it was not routed.
 - Repair buffers: the placer's timing-driven repairs keep about 10,000
   buffers on the wide select and operand trees (`u_out/advance_settle`
   reaches 8,625 pins). Placing without them opened setup at -1,842.8 ps
@@ -131,7 +137,7 @@ bench and 8 lanes 11 each).
 | `make model-test`, `make cases` | Reference model tests, and regeneration of `tests/cases/` |
 | `make bench`, `make lanes8` | The bench at 4 lanes, and at 8 lanes |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each saved in `build/flow` and redone when its inputs change |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | Clock tree, global and detailed route, post-route timing ECO with incremental routing, final database and GDS (`make flow` runs all) |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | Clock tree, global and detailed route, post-route timing ECO (threshold-voltage swaps; routing repair with `RDOQ_ECO_ROUTE=1`), final database and GDS (`make flow` runs all) |
 | `make signoff` | The whole `signoff run signoff/rdoq.toml`, both modes at every corner, on the routed database, then `make final-checks` and the four reports (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make feed-points`, `make layout-picture` | Feed points of the drop analysis (`signoff/rdoq.sources.toml`), and the layout picture from the final database |
 | `make check-floorplan`, `make regions` | Floorplan targets, region density and boundary wires |
