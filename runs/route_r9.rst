@@ -454,9 +454,9 @@ Two ways of timing each swap on its own were then tried and dropped:
    6     one cell at a time, swap through the timer      n/a                     stopped: after 20 trials
          (``replace_cell``)                                                      each query recomputed
                                                                                  every delay
-   8     rounds: all cells of the failing paths at        -8.7, +3.7              written; 0 pins over
+   8     rounds: all cells of the failing paths at       -8.7, +3.7              written; 0 pins over
          once, then the extraction read again                                    the slew limit
-   9     as 8, registers included, guards read with       -4.3, +3.7              written (R9e)
+   9     as 8, registers included, guards read with      -4.3, +3.7              written (R9e)
          scan enable free
    ====  ==============================================  ======================  ==========================
 
@@ -572,14 +572,15 @@ variants of the step were then run, each on R9d's routed database:
 
 .. table:: ECO runs on the session's exit
 
-   ====  ================================================  =====================================
+   ====  ================================================  ======================================
    Run   Step                                              Result
-   ====  ================================================  =====================================
-   11    swaps through the timer, no global router          signal 11 in the second setup round
-   13    swaps through the timer, placement estimates       signal 11 after the second setup round
-   12    swaps on the database (swapMaster) in the same     clean exit; database identical byte
-         rounds, no global router                          for byte to run 9's
-   ====  ================================================  =====================================
+   ====  ================================================  ======================================
+   11    swaps through the timer, no global router         signal 11 in the second setup round
+   13    swaps through the timer, placement estimates      signal 11 after the second setup round
+   12    swaps on the database (swapMaster) in the same    clean exit; database identical byte
+         rounds, no global router                          for byte to run 9's; in a new
+                                                           session -4.3 and +3.7 ps
+   ====  ================================================  ======================================
 
 The stage of this commit is run 12's: the swaps are made on the database in
 batches, each followed by a new read of the extraction, and the global
@@ -589,3 +590,33 @@ used, so their figures stand for it. Run 12 passed once; the crashes of
 runs 5, 9, 10, 11 and 13 show that the timer's handling of swapped cells is
 fragile, and a future change to the step should be run through the whole
 stage again.
+
+5.5 Probe: clock-buffer swaps for the last two paths
+----------------------------------------------------
+
+The two paths still missing after the ECO launch from a register on the
+leaf ``clkbuf_leaf_1_clk_tap_6_south_net`` and end on registers of the
+leaves ``clkbuf_leaf_21_clk_tap_7_north_net`` (``d_chosen[33]``) and
+``clkbuf_leaf_0_clk_tap_7_north_net`` (``d_chosen[34]``), all BUFx12 LVT
+with 20 loads each, on taps of the south and north trunks. Each leaf
+buffer was swapped alone on run 12's database, timed on its extraction in
+the same session (setup at SS, TNS, and hold over both corners, ps), and
+swapped back:
+
+.. table:: One clock-buffer swap at a time on R9e's database
+
+   ==========================================  =============  =======  =======  ======
+   Swap                                        Setup          TNS      Hold     Run
+   ==========================================  =============  =======  =======  ======
+   none                                        -4.3           -8.5     +3.7     R9e
+   launch leaf LVT to SLVT                     -1.2           -1.2     +3.7     probe
+   capture leaf of ``d_chosen[33]`` to RVT     -4.2           -4.2     +3.7     probe
+   capture leaf of ``d_chosen[34]`` to RVT     -4.4           -4.4     +3.7     probe
+   ==========================================  =============  =======  =======  ======
+
+Each swap moves the clock of its 20 registers by a few picoseconds. After
+each, no other endpoint failed setup and the worst hold did not move. The
+three together were not tried.
+A step of the ECO that makes such swaps, kept only where the worst setup
+improves and hold stays above its margin, is the next change to the stage;
+it has not been written, and no sign-off has seen these swaps.

@@ -80,7 +80,11 @@ are estimates.
   A larger cell on the path needs routing, which the ECO leaves out
   (`RDOQ_ECO_ROUTE = 0`) because routing again after an ECO costs two to
   three of the router's passes here (`runs/drt_study.rst`, section 3.3).
-  Less skew between the decision stage's registers is the other way.
+  Less skew between the decision stage's registers is the other way: a
+  probe that swapped the launching leaf clock buffer to SLVT took setup to
+  -1.2 ps, and each capturing leaf buffer to RVT cleared its own endpoint,
+  with hold unchanged (`runs/route_r9.rst`, section 5.5). No ECO step makes
+  these swaps yet.
 - ECO stage: the swaps are made on the database in batches, each timed
   after a new read of the extraction. Swaps timed one at a time, or made
   through the timer's `replace_cell`, crashed the session (signal 11) in
