@@ -189,6 +189,6 @@ corners. The views are built, not committed.
 * The ECO session that wrote R9e's database ended in signal 11 in the
   global router's destructor after it had written the database. The
   stage was changed to swap on the database, and that version wrote a
-  database identical byte for byte and exited cleanly once
-  (``route_r9.rst``, section 5.4); it has not been run through ``make eco``
-  from the flow's own stamps.
+  database identical byte for byte and exited cleanly once, but crashed in
+  its rounds on the next run (``route_r9.rst``, section 5.4). It has not
+  been run through ``make eco`` from the flow's own stamps.

@@ -567,7 +567,7 @@ under a debugger, gave the same figures and stopped at the same place:
    #2  0x0000555556230dec in ord::OpenRoad::~OpenRoad() ()
 
 The global router had been set up at the start of the session for the
-estimates of the routing repair, which the swaps do not need. Three
+estimates of the routing repair, which the swaps do not need. Four
 variants of the step were then run, each on R9d's routed database:
 
 .. table:: ECO runs on the session's exit
@@ -580,16 +580,23 @@ variants of the step were then run, each on R9d's routed database:
    12    swaps on the database (swapMaster) in the same    clean exit; database identical byte
          rounds, no global router                          for byte to run 9's; in a new
                                                            session -4.3 and +3.7 ps
+   14    as 12, with a clock-buffer step after the data    signal 11 after the second setup round
+         swaps (not reached)
    ====  ================================================  ======================================
 
-The stage of this commit is run 12's: the swaps are made on the database in
+The stage as committed is run 12's: the swaps are made on the database in
 batches, each followed by a new read of the extraction, and the global
 router is set up only for the routing repair (``RDOQ_ECO_ROUTE`` at 1).
 Its database is the one that R9e's final stages, sign-off and hand-off
-used, so their figures stand for it. Run 12 passed once; the crashes of
-runs 5, 9, 10, 11 and 13 show that the timer's handling of swapped cells is
-fragile, and a future change to the step should be run through the whole
-stage again.
+used, so their figures stand for it. Run 12 passed once, but run 14, the
+same code up to that point with a clock-buffer step added after the data
+swaps, ended in signal 11 after its second setup round, as runs 11 and 13
+had. The crash is therefore intermittent and not tied to the way of
+swapping: with the global router set up it came on the exit (runs 9 and
+10), without it in the rounds (runs 11, 13 and 14). Its cause has not been
+found, and ``make eco`` cannot be relied on until it is; a session per
+round, which writes the database after its swaps and leaves timing to the
+next session, is the way around it that was not tried.
 
 5.5 Probe: clock-buffer swaps for the last two paths
 ----------------------------------------------------

@@ -85,13 +85,15 @@ are estimates.
   -1.2 ps, and each capturing leaf buffer to RVT cleared its own endpoint,
   with hold unchanged (`runs/route_r9.rst`, section 5.5). No ECO step makes
   these swaps yet.
-- ECO stage: the swaps are made on the database in batches, each timed
-  after a new read of the extraction. Swaps timed one at a time, or made
-  through the timer's `replace_cell`, crashed the session (signal 11) in
-  five of seven runs (`runs/route_r9.rst`, sections 5.1 and 5.4); the
-  present form ran once cleanly on R9d, with a database identical to
-  R9e's. R9e's database itself came from a run that crashed on its exit
-  after writing it.
+- ECO stage: the threshold-voltage step crashes the OpenROAD session
+  (signal 11) at random after its swaps: in the rounds, or with the global
+  router set up on the exit, in six of nine runs on R9d, whether the
+  swaps are made through the timer or on the database
+  (`runs/route_r9.rst`, sections 5.1 and 5.4). One run of the present
+  form wrote a database identical to R9e's and exited cleanly; the next
+  crashed. Until the cause is found, `make eco` cannot be relied on, and a
+  release run would stop there. R9e's database itself came from a run that
+  crashed on its exit after writing it.
 - Clock tree: R9's routed tree leaves 8 clock pins over 60 ps at TT (worst
   77.2 ps, `u_coef_in/start_qp[0]`) and misses 6 of 38 tree targets at SS.
   The present tree stage (C15), which had one pin over on placement
