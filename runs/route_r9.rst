@@ -598,6 +598,13 @@ found, and ``make eco`` cannot be relied on until it is; a session per
 round, which writes the database after its swaps and leaves timing to the
 next session, is the way around it that was not tried.
 
+Run 15 repeated run 14 without jemalloc (the C library's allocator): it
+passed the point where runs 11, 13 and 14 crashed and reached the slew
+and hold steps, but its clock-buffer step kept no swap, and the cause was
+not looked into. The run had not ended when this record was written, so
+its exit and figures are not known. One run is no proof that the
+allocator is the cause.
+
 5.5 Probe: clock-buffer swaps for the last two paths
 ----------------------------------------------------
 
