@@ -130,14 +130,6 @@ export RDOQ_GATE_BALANCE_TOLERANCE = 10
 # 210 um from their driver, at 400 to 500 ps of slew at TT.
 export RDOQ_GATE_BALANCE_REACH = 40
 
-# Nor onto a net that already drives this many pins (R9: twelve loads on a
-# column buffer gave its clock gates 75 ps at TT)
-export RDOQ_GATE_BALANCE_LOADS = 8
-
-# A builder buffer whose registers lie further apart than this (half
-# perimeter, um) is split in two (clock_relocate.tcl)
-export RDOQ_CLOCK_LEAF_SPAN = 60
-
 # A BUFx12 tree in the flops' Vt; the wire estimate follows the layer the
 # tree is routed on (cts_pre.tcl)
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
@@ -212,6 +204,12 @@ export RDOQ_ECO_HOLD_MARGIN  = 3
 # (runs/drt_study.rst, section 3.3), about 50 minutes a pass here. At 0 the
 # stage stops after the swaps and writes the database with what is left.
 export RDOQ_ECO_ROUTE        = 0
+
+# Clock pins are judged at TT against 60 ps by sign-off. The flow has no TT
+# corner, and on R9e's routed database the same pins read 1.07 to 1.20
+# times their TT slew at SS, so a leaf buffer is swapped where a pin of its
+# net is over 64 ps at SS.
+export RDOQ_ECO_CLOCK_SLEW   = 64
 
 # ----------------------------------------------------------------------------
 # Final

@@ -10,7 +10,7 @@ FLOW_WORK     ?= $(RDOQ_ROOT)/build/flow
 FLOW_CORES    := 8
 ROUTE_CORES   := 14
 
-# The router and the post-route ECO run on jemalloc (Debian's libjemalloc2).
+# The router runs on jemalloc (Debian's libjemalloc2).
 # With the C library's allocator the router kept the memory of each batch
 # of its workers, 42 GB after R9's first pass and 47 GB with 6.6 GB of swap
 # in its second; with jemalloc the same pass gave the memory back between
@@ -120,20 +120,21 @@ route: global-route
 	            $(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell"
 
 # The post-route ECO writes 5_route.odb, the database that the final stage
-# reads: extraction of the routed database in a session of its own, timing
-# repair with incremental global and detailed routing where setup or hold
-# miss their margins, and extraction of the result (eco.tcl)
+# reads: extraction of the routed database in a session of its own, rounds
+# of threshold-voltage swaps a session each (eco.sh, eco.tcl), the routing
+# repair where enabled (eco_route.tcl), and extraction of the result
 ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco_extract.tcl
 
 eco: route
 	$(STAGE) eco --after route \
-	  --inputs $(RDOQ_FLOW_DIR)/eco.tcl $(RDOQ_FLOW_DIR)/eco_common.tcl $(RDOQ_FLOW_DIR)/eco_vt.tcl $(RDOQ_FLOW_DIR)/eco_extract.tcl \
+	  --inputs $(RDOQ_FLOW_DIR)/eco.sh $(RDOQ_FLOW_DIR)/eco.tcl $(RDOQ_FLOW_DIR)/eco_common.tcl \
+	           $(RDOQ_FLOW_DIR)/eco_vt.tcl $(RDOQ_FLOW_DIR)/eco_route.tcl $(RDOQ_FLOW_DIR)/eco_extract.tcl \
 	           $(RDOQ_FLOW_DIR)/repair_cells.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
 	  --sections 'ECO' \
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- sh -c "rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc && \
 	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_LABEL=before && \
-	            $(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	            RDOQ_FLOW_DIR=$(RDOQ_FLOW_DIR) sh $(RDOQ_FLOW_DIR)/eco.sh $(FLOW_RESULTS) $(ORFS) && \
 	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract ECO_DB=5_route.odb ECO_SPEF=5_5_eco_after.spef ECO_LABEL=after"
 
 # ----------------------------------------------------------------------------

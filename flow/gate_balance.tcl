@@ -27,7 +27,6 @@ namespace eval ::gate_balance {
   variable tolerance [expr {[info exists ::env(RDOQ_GATE_BALANCE_TOLERANCE)] ? $::env(RDOQ_GATE_BALANCE_TOLERANCE) : 10.0}]
   variable most 8
   variable reach [expr {[info exists ::env(RDOQ_GATE_BALANCE_REACH)] ? $::env(RDOQ_GATE_BALANCE_REACH) : 40.0}]
-  variable loads [expr {[info exists ::env(RDOQ_GATE_BALANCE_LOADS)] ? $::env(RDOQ_GATE_BALANCE_LOADS) : 8}]
   variable count 0
 
   # Clock input of a branch head: a clock gate or a register tap
@@ -128,14 +127,6 @@ namespace eval ::gate_balance {
     lassign [$iterm getAvgXY] ok gx gy
     lassign [[$upper getInst] getLocation] ux uy
     if {abs($gx - $ux) + abs($gy - $uy) > $reach * [$block getDbUnitsPerMicron]} { return {} }
-    # Nor onto a net that already drives RDOQ_GATE_BALANCE_LOADS pins: in R9
-    # a column buffer with twelve loads gave its gates 75 ps at TT
-    variable loads
-    set count 0
-    foreach candidate [[$input getNet] getITerms] {
-      if {[$candidate isInputSignal]} { incr count }
-    }
-    if {$count >= $loads} { return {} }
     $iterm disconnect
     $iterm connect [$input getNet]
     return [list [$net getName] [$buffer getName]]
