@@ -634,3 +634,92 @@ three together were not tried.
 A step of the ECO that makes such swaps, kept only where the worst setup
 improves and hold stays above its margin, is the next change to the stage;
 it has not been written, and no sign-off has seen these swaps.
+
+6. R9f: the ECO a session a round, with clock-leaf swaps
+========================================================
+
+R9f is R9d's routed database through the ECO stage of commit ``684aae7``,
+then the flow's final and GDS stages, all in a trial folder. The stage now
+runs each round in a session of its own (``flow/eco.sh``). A round makes
+the swaps that the last round chose on the database before its timer is
+built, writes the result, times it on the extraction of the routed
+database, and writes the next swaps to a file. No session therefore times
+a design that it has changed, which is what the six crashed runs of 5.4
+had in common. Swaps between flavours change no wire, so the one
+extraction serves every round.
+
+Two steps are new. The skew step takes the paths that still fail after
+the data swaps and gives the leaf buffer of each capturing register the
+next slower flavour and that of each launching register the next faster
+one. A leaf is swapped only where every other register on it keeps 10 ps
+beyond its margins on the checks that the move costs (setup of the paths
+it captures and hold of those it launches for an earlier clock, the
+reverse for a later one). The slew step swaps the leaf buffer of each
+clock pin over 64 ps at SS in the same way, since the flow has no TT
+corner and sign-off's pins read 1.07 to 1.20 times their TT slew at SS.
+
+6.1 Rounds
+----------
+
+.. code-block:: text
+
+   [INFO FLW-0901] ECO round setup 1: setup -27.7 ps (TNS -179.9 ps), hold -4.7 ps
+   [INFO FLW-0918] ECO max swaps: 32 paths under 2 ps, 433 cells on them, 153 to swap, 280 without a next flavour, 0 held by the guard
+   [INFO FLW-0901] ECO round setup 2: setup -4.3 ps (TNS -8.9 ps), hold -4.7 ps
+   [INFO FLW-0918] ECO max swaps: 3 paths under 2 ps, 57 cells on them, 2 to swap, 55 without a next flavour, 0 held by the guard
+   [INFO FLW-0901] ECO round setup 3: setup -4.3 ps (TNS -8.5 ps), hold -4.7 ps
+   [INFO FLW-0918] ECO max swaps: 2 paths under 2 ps, 31 cells on them, 0 to swap, 31 without a next flavour, 0 held by the guard
+   [INFO FLW-0921] ECO clock leaf swaps: 2 paths under 2 ps, 2 leaves to swap, 2 refused
+   [INFO FLW-0901] ECO round skew 2: setup 2.2 ps (TNS 0.0 ps), hold -4.7 ps
+   [INFO FLW-0920] ECO slew swaps: 1 data drivers; 17 clock pins over 64 ps, 1 leaves to swap, 11 refused
+   [INFO FLW-0901] ECO round slew 2: setup 2.2 ps (TNS 0.0 ps), hold -4.7 ps
+   [INFO FLW-0918] ECO min swaps: 5 paths under 3 ps, 17 cells on them, 10 to swap, 7 without a next flavour, 0 held by the guard
+   [INFO FLW-0901] ECO round hold 2: setup 2.2 ps (TNS 0.0 ps), hold 3.7 ps
+   [WARNING FLW-0916] ECO: setup 2.2 ps, hold 3.7 ps, 0 data pins over their slew limit, 15 clock pins over 64 ps, SLVT 16.85% after threshold-voltage swaps
+   eco: 169 threshold-voltage swaps in 6 rounds, margins missed
+
+The six sessions took 43 minutes on 4 threads (7 minutes each, most of it
+in reading the extraction for both corners), and every one of them ended
+cleanly. The data rounds chose the same 155 setup swaps as run 9. The skew
+step then swapped the capturing leaves of ``d_chosen[33]`` and
+``d_chosen[34]`` (``clkbuf_leaf_21_clk_tap_7_north_net`` and
+``clkbuf_leaf_0_clk_tap_7_north_net``) to RVT, which took setup from -4.3
+to +2.2 ps with no failing endpoint left. The launching leaf was refused
+both times by its other registers' guard. Hold closed with the same ten
+swaps as in R9e.
+
+.. table:: R9d's routed database through the ECO (flow extraction)
+
+   ===========================  ==========  ==========  ==========
+   Figure                       Before      R9e         R9f
+   ===========================  ==========  ==========  ==========
+   Setup at SS (ps)             -27.7       -4.3        +2.2
+   TNS at SS (ps)               -179.9      -8.5        0.0
+   Failing setup endpoints      32          2           0
+   Hold (ps)                    -4.7        +3.7        +3.7
+   Data pins over their limit   5           0           0
+   Cells swapped                n/a         166         169
+   ===========================  ==========  ==========  ==========
+
+Of the 17 clock pins over 64 ps at SS, only the south lane leaf
+``clkbuf_1_0__f_clk_tap_1_south_net`` was swapped to SLVT. The leaves of
+``u_coef_in/start_qp`` and of ``u_out/lvl_data`` (with ``u_rate1``'s clock)
+were refused by the guard. A probe on R9e's final database with sign-off's
+TT extraction had swapped all four leaves to SLVT: the worst pin went from
+77.2 to 76.0 ps and 5 of the 9 pins over 60 ps stayed over, since their
+slew is that of the wire (``u_coef_in/start_qp[0]`` lies 94 um from its
+leaf buffer). The step therefore cannot close the clock-pin slew, and no
+routed change has been tried.
+
+The first run of the stage stopped in its second round with FLW 922: the
+swap file had been written with the names joined by a space, and reading
+them back as a list took the backslashes of the database's escaped names
+away. The file is now written as Tcl lists. The flavour check (FLW 913) was
+seen to fail on a swap of an INVx1 to a BUFx2, and the SLVT share check
+(FLW 924) with its limit set to 5%.
+
+The whole sign-off run on R9f's final database was cut off with its
+machine before its verdict, and the trial folder was lost with it, so no
+sign-off figure of R9f exists; the figures above are the flow's own, on its
+extraction of the routed database. The flow of commit ``684aae7`` rebuilds
+R9d and this ECO from a clean build.
