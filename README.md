@@ -17,7 +17,9 @@ in its colour and the SRAMs outlined: the coefficient banks on the south
 edge, the rate tables and the snapshot bank on the north, the engines beside
 their rate tables and the lanes and the network between them.
 
-**The block is not signed off.** The best routed database is run R9e
+**Release 1.0 (commit `de79633`) is not signed off.** Its release run R11 (`runs/release_1_0.rst`), `make signoff` from a clean build, rebuilt R9d's route and the ECO of R9f; before its routing check ended, sign-off passed setup at SS and every check but two: hold at SS misses by 0.14 ps on one scan input, and 6 clock pins exceed 60 ps at TT. The rest of this paragraph and the table are from R9e.
+
+**Earlier state.** The best routed database is run R9e
 (records `runs/route_r9.rst`, sections 4 and 5, and `runs/handoff_r9e.rst`):
 R9's global route (flow of commit `84b52e6`) routed to no router violation
 (R9d), then the post-route ECO of commit `494c7bd`, which repairs by
