@@ -17,11 +17,9 @@
 
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_DB) 5_1_grt.sdc
-set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
-
 source $::env(RDOQ_FLOW_DIR)/eco_common.tcl
+eco_load $::env(ECO_DB)
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RDOQ_FLOW_DIR)/eco_vt.tcl
 set block [ord::get_db_block]
 set setup_margin $::env(RDOQ_ECO_SETUP_MARGIN)
@@ -42,6 +40,7 @@ if {[info exists ::env(ECO_APPLY)] && $::env(ECO_APPLY) ne ""} {
 }
 
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_read_sdc
 lassign [eco_report "round $step $round"] setup hold
 
 # ----------------------------------------------------------------------------

@@ -9,12 +9,12 @@
 
 utl::set_metrics_stage "eco_extract__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_DB) 5_1_grt.sdc
 source $::env(RDOQ_FLOW_DIR)/eco_common.tcl
-set_propagated_clock [all_clocks]
+eco_load $::env(ECO_DB)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 eco_read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+eco_read_sdc
 eco_report $::env(ECO_LABEL)

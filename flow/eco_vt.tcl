@@ -84,19 +84,30 @@ proc eco_vt_path_cells {path_end} {
   return $cells
 }
 
+# Cells, pins and slack of each path end, read before the next search
+proc eco_vt_collect {path_ends} {
+  foreach path_end $path_ends {
+    lappend ::eco_vt_found [list [eco_vt_path_cells $path_end] \
+                              [[$path_end path] pins] [$path_end slack]]
+  }
+}
+
 # Paths under a margin: setup with scan enable and test mode at 0, hold
 # with both free
 proc eco_vt_failing {delay margin} {
   if {$delay eq "max"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
-  set path_ends [find_timing_paths -path_delay $delay -slack_max $margin \
-                   -group_path_count 100000 -endpoint_path_count 1]
-  set found {}
-  foreach path_end $path_ends {
-    lappend found [list [eco_vt_path_cells $path_end] \
-                     [[$path_end path] pins] [$path_end slack]]
+  set ::eco_vt_found {}
+  eco_vt_collect [find_timing_paths -path_delay $delay -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1]
+  # Port paths with the reference's offset on top of the margin
+  # (eco_common.tcl); a path found twice gives its cells once
+  if {$::eco_port_extra > 0} {
+    eco_port_searches $delay [list -slack_max [expr {$margin + $::eco_port_extra}] \
+                                -group_path_count 100000] eco_vt_collect
   }
+  set found $::eco_vt_found
   if {$delay eq "max"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
