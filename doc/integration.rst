@@ -17,10 +17,17 @@ The block's signal wires lie on M1 to M7, and its supply pins are its M7
 straps. M8 and M9 carry no shape of the block and are left to the top for
 its power grid. The top must not place wires on M7 or below over the block.
 
-The block has not yet signed off. The figures below come from run R9e, the
-best routed database, whose whole sign-off run leaves setup (4.3 ps on two
-internal endpoints of engine 0) and the clock-pin slew at TT (8 pins over
-60 ps) open. No port path is among the misses.
+The block has not yet signed off. Release 1.0 (commit ``de79633``) was
+built by its release run R11, ``make signoff`` from a clean build; its
+sign-off run left hold at SS 0.14 ps short on one scan input
+(``scan_in[0]``) and 6 register clock pins over 60 ps at TT. Run R12, the
+flow of commit ``db317bf`` from an empty build, whose ECO times port paths
+as sign-off does, passes setup and hold at every corner in both modes in
+sign-off (worst setup +2.2 ps at SS, worst hold +3.7 ps at FF); the same 6
+clock pins stay open. No port path is among the misses. The tables below
+come from run R9e, the same global and detailed route with an earlier ECO;
+R12's port clock report and its network report on sign-off's extraction
+gave the same figures (``runs/route_r12.rst``).
 
 2. Pins
 =======
@@ -88,12 +95,12 @@ block's mean arrival, that is, it treats each clock pin as a sink with the
 latency below. The hand-off timing models include this latency in their
 arcs.
 
-The figures below come from run R9e, the best routed database, with the
-flow's extraction (``make port-clock-report``). The port registers' spread
+The figures below come from run R9e with the flow's extraction (``make
+port-clock-report``); run R12, the present flow, gave the same figures. The port registers' spread
 is the range of their arrival around the mean of all flops, on the
 functional ports and with the scan ports added.
 
-.. table:: Clock latency at the pins (run R9e)
+.. table:: Clock latency at the pins (runs R9e and R12)
 
    ========  ======  =================  ======================  ======================
    Clock     Corner  Mean arrival (ps)  Port registers (ps)     With scan ports (ps)
@@ -169,7 +176,7 @@ from its M7 pins. Its drop analysis takes each SRAM's power from its
 Liberty view and adds 2.0 mW per coefficient bank, 2.5 mW for the snapshot
 bank and 1.5 mW per rate table (4.84 mW in all per coefficient bank). The
 top keeps its own path, from the bumps through its M9 and M8 to the block's
-M7 pins, within the other 1.5%. In run R9e, the best routed database,
+M7 pins, within the other 1.5%. In runs R9e and R12,
 sign-off's analysis read 0.95% (6.64 mV) on VSS and 0.75% (5.25 mV) on VDD,
 worst at the coefficient bank ``u_bank_b0``. The SRAM part of that drop
 rests on the given macro powers, not on a model of the macros, and is an estimate.
@@ -218,11 +225,12 @@ extracted parasitics, and when a stage or a section of the figures is
 missing at either corner. ``make network-report-fails`` shows each of these
 failures.
 
-The table below is run R9e, the best routed database, timed with the
-extraction of R9e's sign-off run (``runs/handoff_r9e.rst``). Lengths are in
+The table below is run R9e, timed with the extraction of R9e's sign-off
+run (``runs/handoff_r9e.rst``); run R12's report on its own sign-off
+extraction gave the same table (``runs/route_r12.rst``). Lengths are in
 um and slack in ps, the worse of each stage's input and output side.
 
-.. table:: Network stages (run R9e)
+.. table:: Network stages (runs R9e and R12)
 
    ===============  =========  =======  ========  ========  =======  ========  =======
    Stage            Registers  In (um)  Out (um)  Setup SS  Hold SS  Setup FF  Hold FF

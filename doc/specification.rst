@@ -17,6 +17,16 @@ The block runs at 1.0 GHz on ASAP7. It is one flat level named ``rdoq`` with
 seven SRAM macros, and sits in a 5:1 strip between the forward transform on
 its south edge and the entropy coder on its north edge.
 
+This specification describes release 1.0 of the block, the design,
+constraints and flow of commit ``de79633``. Its release run (R11, a whole
+``make signoff`` from a clean build) did not sign it off: hold at SS missed
+by 0.14 ps on one scan input and six register clock pins exceeded the
+clock-pin slew limit at TT (the run table in ``runs/`` and its release
+record). The post-route ECO of commit ``db317bf`` closes the hold miss: run
+R12, that flow from an empty build, passes setup and hold at every corner
+in sign-off, and the clock-pin slew of the same six pins is the one open
+check.
+
 The build parameter ``LANES`` sets the number of quantize lanes, 4 or 8, the
 two values that split a bank word evenly. It is set by the macro
 ``RDOQ_LANES`` and is 4 in this design, the value that came nearer the

@@ -60,6 +60,9 @@ its own extraction; its detailed route ran the router's first pass only.
    R9e   eco          4      -4.3 (17)   -0.0085     +3.7        0         0      n/a         route_r9.rst
    R10   route        4      -51.0       -1.92       +12.2       0         (18)   n/a         route_r9.rst
    R9ef  final        4      -4.3        -0.0085     +0.08       0         0      20,761      handoff_r9e.rst
+   R9f   eco          4      +2.2 (17)   0.0         +3.7        0         0      n/a         route_r9.rst
+   R11   release      4      met (19)    n/a         -0.14 (20)  0         0      n/a         release_1_0.rst
+   R12   final        4      +2.2 (21)   0.0         +3.7        0         0      20,761      route_r12.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -111,6 +114,16 @@ swaps in rounds), timed on the flow's extraction after the swaps.
 
 (18) The present tree stage (C15) and global route from P8's placement;
 not routed.
+
+(19) The release run: ``make signoff`` from a clean build of commit
+``de79633``, which rebuilt R9d's route and R9f's ECO; setup at SS passes in
+sign-off's whole run, whose routing check had not ended when it was read.
+
+(20) Hold at SS in sign-off's run, one scan input in both modes; hold at
+TT and FF passes.
+
+(21) The flow of commit ``db317bf`` from an empty build, timed by the
+whole sign-off run; hold is the worst over SS, TT and FF (+11.5 ps at SS).
 
 R9ef is R9e's final database timed by the whole sign-off run with its own
 extraction; hold is the worst over SS, TT and FF (+3.2 ps at FF), and the

@@ -41,3 +41,14 @@ both corners (least 52.7 ps of hold at SS through lvl_valid).
 Open: hold at SS misses by 0.14 ps on one scan input, since the release's
 ECO read the flow's corners only; the clock-pin slew at TT (6 pins). The
 block is not signed off.
+
+After the release
+=================
+
+The hold miss was traced to the ECO's port reference: it kept the register
+that the tree stage had chosen as the mean clock arrival, 11.6 ps late at
+SS on the routed database. Commit ``db317bf`` has the ECO choose it on the
+routed extraction. Run R12, that flow from an empty build
+(``route_r12.rst``), passes setup and hold at every corner in sign-off and
+leaves the clock-pin slew at TT as the one open check. R12 was not made
+from a clean clone, so release 1.0 remains the commit and run above.

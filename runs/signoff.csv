@@ -7,11 +7,11 @@ rdoq,core_area_um2,52722.4
 rdoq,die_area_um2,54058.7
 rdoq,excepted_endpoints,324
 rdoq,exceptions,20
-rdoq,hold_slack_ns,8.1e-05
+rdoq,hold_slack_ns,0.003699
 rdoq,max_delays_ns,1
 rdoq,period_ns,1
-rdoq,power_mw,63.0903
-rdoq,setup_slack_ns,-0.004339
+rdoq,power_mw,63.0888
+rdoq,setup_slack_ns,0.002186
 rdoq,synth_cells,137426
 rdoq,timed_endpoints,84892
 rdoq,tu32_interval_margin_cycles,30

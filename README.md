@@ -9,98 +9,100 @@ quantize lanes, two rate engines around a permutation network, and seven SRAM
 macros, in a 5:1 strip between the forward transform (south) and the entropy
 coder (north).
 
-![Layout of run R9e](doc/figures/layout.png)
+![Layout of run R11](doc/figures/layout.png)
 
-The picture shows R9e's final database (`flow/layout_picture.py`,
-which `make layout-picture` runs on the final database), each unit's cells
+The picture shows R11's final database, release 1.0 (`flow/layout_picture.py`,
+which `make layout-picture` runs on the final database; R12's gives the same
+file), each unit's cells
 in its colour and the SRAMs outlined: the coefficient banks on the south
 edge, the rate tables and the snapshot bank on the north, the engines beside
 their rate tables and the lanes and the network between them.
 
-**Release 1.0 (commit `de79633`) is not signed off.** Its release run R11 (`runs/release_1_0.rst`), `make signoff` from a clean build, rebuilt R9d's route and the ECO of R9f; before its routing check ended, sign-off passed setup at SS and every check but two: hold at SS misses by 0.14 ps on one scan input, and 6 clock pins exceed 60 ps at TT. The rest of this paragraph and the table are from R9e.
+**Release 1.0 (commit `de79633`) is not signed off.** Its release run
+R11 (`runs/release_1_0.rst`), `make signoff` from a clean build, rebuilt
+R9d's route (0 router violations) and R9f's ECO. Sign-off, read before its
+routing check ended, passed setup at SS and every other check it had
+finished but two: hold at SS misses by 0.14 ps on one scan input
+(`scan_in[0]`) in both modes, and 6 of 20,536 register clock pins exceed
+60 ps at TT (worst 77.2 ps). Its verdict line was not read, so the table
+gives R11's figures where they were read and R9e's (the same route with an
+earlier ECO, `runs/route_r9.rst` and `runs/handoff_r9e.rst`) elsewhere,
+each with its run. Timing and power figures rest on the SRAMs'
+typical-only views, derated by 10%, and are estimates.
 
-**Earlier state.** The best routed database is run R9e
-(records `runs/route_r9.rst`, sections 4 and 5, and `runs/handoff_r9e.rst`):
-R9's global route (flow of commit `84b52e6`) routed to no router violation
-(R9d), then the post-route ECO of commit `494c7bd`, which repairs by
-threshold-voltage swaps alone, and the final and GDS stages. The whole
-`signoff` run on it gives SIGNOFF FAIL with two checks open: setup misses
-by 4.3 ps at SS on 2 endpoints of engine 0's decision stage, where every
-cell is already SLVT, and 8 register clock pins exceed the 60 ps clock-pin
-slew limit at TT. Routing, DRC, LVS, parasitics, hold at every corner,
-slew and capacitance, IR drop, equivalence, gate-level simulation, bench,
-coverage and mutants pass, and the project's scan, four-state and SLVT
-checks pass on the final database. Each miss stands in `signoff/pending`
-with its figure. The release run (the whole `make signoff` from a clean
-build) has not been made: the flow takes about 7 hours here. Timing and
-power figures rest on the SRAMs' typical-only views, derated by 10%, and
-are estimates.
+**Since the release.** Commit `db317bf` changes only the post-route ECO:
+it now reads the committed SDC on the routed extraction, so that port
+paths count from the register that sign-off takes as the mean clock
+arrival, not from the one the tree stage chose, which stood 11.6 ps late
+at SS on the routed database (`runs/route_r12.rst`). Run R12, that flow
+from an empty build in one session (3 h 45 min to the end of sign-off),
+rebuilt the same route and gave **SIGNOFF FAIL** on its first whole run
+only because the stale pending row of R11's hold miss had nothing left to
+cover; with the row removed, `signoff run --only slack` passes 36 of 36
+items (setup +2.2 ps at SS, hold +3.7 ps at FF and +11.5 ps at SS, both
+modes). Routing, DRC, LVS, electrical, parasitics, IR and every other check
+pass. **The one open check is the clock-pin slew at TT**: 6 of 20,536
+register clock pins over 60 ps, worst 77.2 ps, pending after three
+attempts. R12 was made in the working checkout, not from a clean clone, so
+it is not a release run; the figures of the table marked R12 come from
+commit `db317bf`.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | sign-off: WNS -4.3 ps, 2 endpoints, TNS -8.5 ps after 166 threshold-voltage swaps (R9e); routed, before the ECO: -27.7 ps on 32 endpoints (flow extraction) | R9e | open |
-| Hold | 0 ps at every corner | sign-off: +0.08 ps at SS, +5.0 ps at TT, +3.2 ps at FF, both modes (R9e); routed, before the ECO: -4.7 ps on two scan inputs (flow extraction) | R9e | met |
-| Port registers | within the locked bound of the mean arrival | -22.7 to +29.3 ps at SS on the functional ports, -28.3 to +29.3 ps with scan; sign-off passes (29.3 ps against 50) | R9e | met |
-| Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | routed: insertion 432.2 ps at SS, 268.3 ps at FF; 6 of 38 targets missed at SS (engine 0 spread 78.7 ps, engine 1 60.2, lane 3 68.7, three coefficient-input-to-lane pairs up to 23.9), 3 at FF | R9e | open |
-| Clock-pin slew | 60 ps at TT | sign-off: 8 of 20,536 pins over, worst 77.2 ps (R9e, R9's tree); the present tree stage (C15) at global route: 15 pins over, worst 83.3 ps, not routed | R9e, R10 | open |
-| Slew, capacitance | Liberty's and the SDC's limits | sign-off: 0 pins over at every corner, worst 314.5 ps against 320 at SS; every port buffered | R9e | met |
+| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | sign-off: WNS +2.2 ps at SS, TNS 0, both modes (R12); every setup item passes at SS (R11); flow extraction after the ECO: +2.2 ps, 0 failing endpoints, from -27.7 ps on 32 endpoints (R11 = R9f); R9e, with an earlier ECO: -4.3 ps | R12, R11 | met |
+| Hold | 0 ps at every corner | sign-off: -0.14 ps at SS on 1 of 42,248 endpoints (`scan_in[0]` to lane 1's `magnitude_1[0]` scan input), both modes; TT and FF pass (R11). After the ECO change of `db317bf`: +11.5 ps at SS, +11.1 ps at TT, +3.7 ps at FF, both modes (R12) | R12 | met |
+| Port registers | within the locked bound of the mean arrival | -22.7 to +29.3 ps at SS on the functional ports, -28.3 to +29.3 ps with scan; sign-off passes (29.3 ps against 50); R12 the same | R9e, R12 | met |
+| Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | routed: 6 of 38 targets missed at SS, 3 at FF (R11 and R12, `make clock-arrival-report`); R9e: insertion 432.2 ps at SS, 268.3 ps at FF, engine 0 spread 78.7 ps, engine 1 60.2, lane 3 68.7, three coefficient-input-to-lane pairs up to 23.9 | R12, R11, R9e | open |
+| Clock-pin slew | 60 ps at TT | sign-off: 6 of 20,536 pins over, worst 77.2 ps at `u_coef_in/start_qp[0]`, 94 um from its leaf buffer (R11 and R12); 8 pins in R9e | R12 | open |
+| Slew, capacitance | Liberty's and the SDC's limits | sign-off: electrical 13 of 13 items pass (R11, R12); R9e: worst 314.5 ps against 320 at SS; every port buffered | R11, R12 | met |
 | Global route | no overflow on M2 to M7 | no overflow, M2 at 59.3% of its tracks | R9 | met |
-| Detailed route, DRC | routed, DRC clean | router: 0 violations after 7 passes, 3 h 7 min on 14 threads (R9d); sign-off: routing (0 opens, 0 shorts, 0 rule violations) and DRC pass | R9e | met |
-| LVS | clean | sign-off: 0 shorts, 0 of 148,649 nets open (the kit has no LVS deck: metal and vias traced to the cells' pins) | R9e | met |
-| Static IR drop | 1.5% per rail (block share of 3%) | sign-off: VSS 0.95% (6.64 mV), VDD 0.75% (5.25 mV), worst at `u_bank_b0` (estimate: SRAM powers as given) | R9e | met |
-| Workload power | estimate | 63.1 mW at TT on `test=workload` (sign-off, SRAMs on typical views) | R9e | estimate |
-| Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists) | R9e | met |
-| Equivalence, RTL match, structure, crossings | sign-off checks | pass on the final netlist | R9e | met |
+| Detailed route, DRC | routed, DRC clean | router: 0 violations after 7 passes (33,331, 2,751, 1,243, 8, 2, 2, 0), 1 h 4 min on 14 threads, peak 45.7 GB (R12; R11 and R9d: the same passes in 2 h 55 min on a slower machine); sign-off: routing 6 of 6 and DRC 3 of 3 (R12) | R12 | met |
+| LVS | clean | sign-off: 7 of 7 items (R11, R12); R9e: 0 shorts, 0 of 148,649 nets open (the kit has no LVS deck: metal and vias traced to the cells' pins) | R11, R12 | met |
+| Static IR drop | 1.5% per rail (block share of 3%) | sign-off: VSS 0.95% (6.64 mV), VDD 0.75% (5.25 mV), worst at `u_bank_b0` (R12 and R9e; estimate: SRAM powers as given) | R12 | met |
+| Workload power | estimate | 63.1 mW at TT on `test=workload` (sign-off, SRAMs on typical views); 63.09 mW in R12 | R9e, R12 | estimate |
+| Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists) | R11, R12 | met |
+| Equivalence, RTL match, structure, crossings | sign-off checks | pass on the final netlist | R11, R12 | met |
 | 32x32 latency, 4 lanes | 288 cycles | 285 cycles | bench `test=workload` | met |
 | 32x32 interval, 4 lanes | 288 cycles | 258 cycles | bench `test=workload` | met |
 | 32x32 latency and interval, 8 lanes | 160 cycles | 158 and 130 cycles | `tests/lanes.sh 8` | met |
-| SLVT share | 35% of cells | 17.5% of the final cells (`make slvt-share`) | R9e | met |
-| Scan | 16 chains shift on the final netlist | 16 chains, 0 mismatches (`make scan-shift`) | R9e | met |
-| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis of the frozen RTL; 137,433 with the present RTL and AO221 and AO32 kept out (S5a), 153,243 at global route (R9); 148,211 cells of the three threshold flavours in the final database (R9e) | S4, S5a, R9, R9e | met |
-| Utilization | 46% at the floorplan (+-1) | 46.93% at the floorplan with the present RTL (S5a); 47.53% after placement (P8); 49.63% final, standard cells, taps and macros (R9e) | S5a, P8, R9e | met |
+| SLVT share | 35% of cells | 17.53% of the final cells (`make slvt-share`; 17.54% in R11) | R12 | met |
+| Scan | 16 chains shift on the final netlist | 16 chains, 0 mismatches (`make scan-shift`); four-state outputs after reset pass (`make fourstate`) | R11, R12 | met |
+| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis of the frozen RTL; 137,433 with the present RTL and AO221 and AO32 kept out (S5a), 153,243 at global route (R9); 148,211 cells of the three threshold flavours in the final database (R9e, R12) | S4, S5a, R9, R12 | met |
+| Utilization | 46% at the floorplan (+-1) | 46.93% at the floorplan with the present RTL (S5a); 47.53% after placement (P8); 49.63% final, standard cells, taps and macros (R9e, R12) | S5a, P8, R12 | met |
 | Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
 | Region density | within 10 points of the block | west end 31.0% against 42.2% | P6 | open |
 | Bench coverage | 90% of lines and branches | 100% of lines (784), 100% of branches (371) | sign-off on the present RTL and bench | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on R9e: 22 checks pass; slack (setup) and clocks (clock-pin slew) open; routing, lvs, parasitics and electrical failed only on their stale pending rows, since removed | R9e | open |
+| Sign-off | SIGNOFF PASS | R12: SIGNOFF FAIL on the stale pending row of slack, whose items all pass (36 of 36 once the row was removed); clocks (clock-pin slew at TT) open; 26 checks pass. R11: no verdict read (its routing check was still running); slack (hold at SS) and clocks (clock-pin slew) open, the other checks read pass; R9e: SIGNOFF FAIL, slack (setup) and clocks open | R12, R11 | open |
 
 ## Open items
 
-- The whole flow does not fit in one working session yet. On this machine
-  synthesis to global route takes about 2 hours 10 minutes and the detailed
-  route a little over 3 hours (R9d: first pass 51 minutes, second 73, third
-  36, then 19 minutes to 0); with the ECO, final stages and a whole
-  sign-off run (72 minutes on 14 jobs for R9d) that is about 7 hours.
-  A restarted router spends whole passes checking before it repairs
-  (`runs/drt_study.rst`), so the route is not split. Cell padding did not
-  make the router's passes cheaper on a single lane (same section 3.2).
-- Setup: 2 endpoints of engine 0's decision stage (`d_chosen[33]` and
-  `[34]`) miss by 4.3 ps at SS after the ECO. Every cell on both paths is
-  SLVT, registers included, so no threshold-voltage swap is left; the
-  launching state register's clock arrives 75 ps after the capturing one.
-  A larger cell on the path needs routing, which the ECO leaves out
-  (`RDOQ_ECO_ROUTE = 0`) because routing again after an ECO costs two to
-  three of the router's passes here (`runs/drt_study.rst`, section 3.3).
-  Less skew between the decision stage's registers is the other way: a
-  probe that swapped the launching leaf clock buffer to SLVT took setup to
-  -1.2 ps, and each capturing leaf buffer to RVT cleared its own endpoint,
-  with hold unchanged (`runs/route_r9.rst`, section 5.5). No ECO step makes
-  these swaps yet.
-- ECO stage: the threshold-voltage step crashes the OpenROAD session
-  (signal 11) at random after its swaps: in the rounds, or with the global
-  router set up on the exit, in six of nine runs on R9d, whether the
-  swaps are made through the timer or on the database
-  (`runs/route_r9.rst`, sections 5.1 and 5.4). One run of the present
-  form wrote a database identical to R9e's and exited cleanly; the next
-  crashed. Until the cause is found, `make eco` cannot be relied on, and a
-  release run would stop there. R9e's database itself came from a run that
-  crashed on its exit after writing it.
-- Clock tree: R9's routed tree leaves 8 clock pins over 60 ps at TT (worst
-  77.2 ps, `u_coef_in/start_qp[0]`) and misses 6 of 38 tree targets at SS.
-  The present tree stage (C15), which had one pin over on placement
-  parasitics, has 15 over (worst 83.3 ps) and setup at -51.0 ps on
-  global-route parasitics (R10), so it was not routed.
+- Hold at SS (R11: -0.14 ps on `scan_in[0]`): the ECO timed port paths
+  against the port reference register that the tree stage had chosen,
+  11.6 ps late at SS on the routed database, where sign-off chooses it
+  afresh. Since commit `db317bf` the ECO reads the committed SDC on the
+  routed extraction (`runs/route_r12.rst`). In R12 sign-off's hold passes at every
+  corner (+3.7 ps at FF, +11.5 ps at SS); closed, no longer pending.
+- Clock-pin slew at TT: 6 of 20,536 register clock pins over 60 ps (worst
+  77.2 ps at `u_coef_in/start_qp[0]`, 94 um from its leaf buffer) after
+  three attempts: R9's rebuilt tree (137 pins to 8), C15's leaf split at the
+  tree stage (R10, 15 pins at global route, not routed), and leaf buffer
+  threshold-voltage swaps in the ECO (R9f, R11, R12). The worst pins' slew is
+  the wire's; a routed change (a leaf buffer moved toward its far pins, or
+  a leaf split after routing) has not been tried. The item stands in
+  `signoff/pending`.
+- Clock tree targets: 6 of 38 missed at SS and 3 at FF (R11, R12), engine 0's
+  spread the largest (78.7 ps in R9e).
+- Flow time: R12 ran from an empty build to the end of sign-off in 3 h
+  45 min, to the routed database in 2 h 20 min (synthesis to global route 56 min, router 1 h 4 min with the same
+  passes as R9d: 33,331, 2,751, 1,243, 8, 2, 2, 0 violations) at 14 h of
+  router CPU time, where R11 took 2 h 06 min to global route and 2 h 55
+  min in the router for the same work (38 h 52 min of router CPU time in
+  R9d). The machine's speed
+  thus sets whether the whole `make signoff` fits in a working session;
+  at R12's speed it does. The release run of a commit still has to be made
+  from a clean clone with an empty `build/`, early in a session.
 - Repair buffers: the placer's timing-driven repairs keep about 10,000
   buffers on the wide select and operand trees (`u_out/advance_settle`
   reaches 8,625 pins). Placing without them opened setup at -1,842.8 ps
