@@ -290,7 +290,8 @@ together with the kit's and the netlist linked against them. Every pin of
 the abstract has its arc in both models, and the top's paths through the
 ports ``coef_valid``, ``lvl_valid``, ``reg_req`` and ``reg_ack`` met setup
 and hold at both corners, the least being 24.9 ps of hold through
-``lvl_valid`` at FF (``runs/handoff_r9e.rst``, section 4).
+``lvl_valid`` at FF (``runs/handoff_r9e.rst``, section 4). The views of
+run R12 gave the same result (``runs/route_r12.rst``, section 3.5).
 
 The kit's extraction rules hold a single corner, so the two SPEF files carry
 the same extraction. The constraints are read on the final database and

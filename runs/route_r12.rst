@@ -27,15 +27,16 @@ reads the committed SDC on its own extraction of the final database, one
 corner a session, and chooses afresh.
 
 In R12 the written SDC names ``u_out/g_entry[3].cost[26]`` for ``clk``
-(798 port delays) and ``u_regs/hold_wdata[29]`` for ``cfg_clk`` (162),
-both as in R11. The committed SDC read on the tree stage's own database
+(798 port delays) and ``u_regs/hold_wdata[29]`` for ``cfg_clk`` (162).
+R11's SDC was not kept; its stages gave R12's figures up to the ECO. The committed SDC read on the tree stage's own database
 (``4_cts.odb``, placement estimates, slow and fast corners in one session)
 chooses ``u_tables/g_entry[64].scale[8]`` and ``u_regs/reg_rdata[5]``
 instead: the tree stage's repair and hold buffers moved the mean after the
 choice was written. Routing and the ECO's clock-leaf swaps move it again.
-On R12's routed database before the ECO (the flow's extraction, read
-with the committed SDC in a session of its own), the tree stage's
-registers stand off the routed means as follows:
+On R12's routed database before the ECO, a probe session that loaded it
+as the ECO now does (the flow's extraction, then the committed SDC) read
+the tree stage's two registers against the routed means; the probe is not
+part of the flow:
 
 .. code-block:: text
 
@@ -227,3 +228,23 @@ port registers' clock arrival (``make port-clock-report``) gave R9e's means
 and spreads. The ``make`` command ended with status 2 because the sign-off
 run had failed on the stale pending row.
 
+
+3.5 Hand-off views
+------------------
+
+``make handoff`` on R12's final database (22:09 to 22:24) wrote the GDS,
+the abstract, the Liberty models at SS and FF (each corner in a session of
+its own, from the SDC without ``set_driving_cell``), the netlist, the SPEF,
+the SDC of each mode and the timing reports, then loaded them under the
+small top of ``tests/cases/rdoq_top.v``. It ended with status 0:
+
+.. code-block:: text
+
+   abstract and timing model agree on 486 pins
+   load test slow hold through lvl_valid: slack 52.7 ps
+   load test fast hold through lvl_valid: slack 24.9 ps
+
+Every setup and hold test through ``coef_valid``, ``lvl_valid``,
+``reg_req`` and ``reg_ack`` was met at both corners; the least slack is
+the hold through ``lvl_valid`` at FF, as in R9e. The views were built,
+not committed.
