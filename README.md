@@ -138,9 +138,11 @@ its checks (unconstrained endpoints, unmatched constraints, macro legality,
 supplies, the floorplan and scan targets) and `signoff run --early` on the
 placed database. Each part writes a log in `build/ci/`, and a table of the
 parts ends the command, which fails if any part failed. In a clean clone
-of commit `4d6d017` on a machine busy with a tree run, `.ci/run` took 36
-minutes, set by the flow part (flow 36 minutes, mutants 23, coverage,
-bench and 8 lanes 11 each).
+of commit `feb3c3c` with an empty HOME on an otherwise idle machine,
+`.ci/run` took 18 minutes (including its package installs), set by the
+flow part (flow 17.5 minutes, mutants 13.4, coverage and bench 7.1 each,
+8 lanes 6.4). On a machine busy with a tree run it took 36 minutes
+(commit `4d6d017`).
 
 | Command | What it does |
 |---|---|
