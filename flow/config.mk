@@ -170,6 +170,20 @@ export RDOQ_GRT_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# Clock leaves split before global route (clock_split.tcl): each SRAM clock
+# pin gets a leaf buffer of its own, and so does each group of registers
+# farther than RDOQ_CLOCK_SPLIT_REACH um from their leaf buffer. On R12's
+# global route the registers beside an SRAM read up to 87 ps of clock slew
+# at SS and the start_qp registers 62 to 112 ps, 67 to 95 um from their
+# buffer; the next farthest registers lie 57 um from theirs, and none of them
+# was among the pins over 60 ps at TT in R12's sign-off. Trial T1 took the
+# pins over 64 ps at SS on global route from 27 to 12 (worst 111.9 to
+# 71.3 ps), but its setup repair ended at -34.8 ps against R12's -26.8, over
+# the 30 ps within which a global route is taken to detailed routing, so the
+# split is off (runs/clock_split_t1.rst).
+export RDOQ_CLOCK_SPLIT       = 0
+export RDOQ_CLOCK_SPLIT_REACH = 60
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------

@@ -107,7 +107,7 @@ cts: place
 
 global-route: cts
 	$(STAGE) global-route --after cts \
-	  --inputs $(RDOQ_FLOW_DIR)/grt_build.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl $(RDOQ_FLOW_DIR)/repair_cells.tcl \
+	  --inputs $(RDOQ_FLOW_DIR)/grt_build.tcl $(RDOQ_FLOW_DIR)/clock_split.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl $(RDOQ_FLOW_DIR)/repair_cells.tcl \
 	  --sections 'Routing' \
 	  --outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
 	  -- $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/grt_build.tcl RUN_LOG_NAME_STEM=5_1_grt

@@ -8,6 +8,19 @@ load_design 4_cts.odb 4_cts.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
+# Leaf buffers of their own for SRAM clock pins and far registers
+# ----------------------------------------------------------------------------
+
+# Before global route, so that the new leaves are routed with the rest and
+# the repair below sees their arrivals. Left out at RDOQ_CLOCK_SPLIT = 0
+# (config.mk, trial T1 in runs/clock_split_t1.rst).
+if {$::env(RDOQ_CLOCK_SPLIT)} {
+  source $::env(RDOQ_FLOW_DIR)/clock_split.tcl
+  clock_split::run
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

@@ -115,6 +115,7 @@ def main():
 
     print("REGIONS FAIL" if failed else "REGIONS PASS")
     sys.exit(1 if failed else 0)
+    sys.exit(1 if failed else 0)
 
 
 main()

@@ -10,7 +10,7 @@ FOURSTATE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 SCAN_DB           ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SLVT_DB           ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: fourstate fourstate-fails scan-shift scan-shift-fails slvt-share slvt-share-fails regions final-checks
+.PHONY: fourstate fourstate-fails scan-shift scan-shift-fails slvt-share slvt-share-fails regions regions-fails final-checks
 
 # ----------------------------------------------------------------------------
 # Four-state outputs after reset, on the synthesized netlist
@@ -88,7 +88,17 @@ slvt-share-fails: place
 REGIONS_DB ?= $(FLOW_RESULTS)/3_place.odb
 
 regions: place
-	openroad -python -exit $(CHECKS_ROOT)/scripts/region_check.py $(REGIONS_DB)
+	openroad -python -exit $(CHECKS_ROOT)/scripts/region_check.py $(REGION_FLAGS) $(REGIONS_DB)
+
+# With a spread of 5 points in place of 10, the west end of the placement of
+# R12 (7.0 points under the block) must fail
+regions-fails: place
+	mkdir -p $(CHECKS_WORK)
+	! openroad -python -exit $(CHECKS_ROOT)/scripts/region_check.py --spread 5 $(REGIONS_DB) \
+	  > $(CHECKS_WORK)/regions_fails.log 2>&1
+	grep -q '^west end .*FAIL$$' $(CHECKS_WORK)/regions_fails.log
+	grep -q '^REGIONS FAIL$$' $(CHECKS_WORK)/regions_fails.log
+	@echo "regions-fails: a region 5 points off the block was caught"
 
 # ----------------------------------------------------------------------------
 # The same checks on the final database and netlist
