@@ -17,17 +17,18 @@ The block's signal wires lie on M1 to M7, and its supply pins are its M7
 straps. M8 and M9 carry no shape of the block and are left to the top for
 its power grid. The top must not place wires on M7 or below over the block.
 
-The block has not yet signed off. Release 1.0 (commit ``de79633``) was
-built by its release run R11, ``make signoff`` from a clean build; its
-sign-off run left hold at SS 0.14 ps short on one scan input
-(``scan_in[0]``) and 6 register clock pins over 60 ps at TT. Run R12, the
-flow of commit ``db317bf`` from an empty build, whose ECO times port paths
-as sign-off does, passes setup and hold at every corner in both modes in
-sign-off (worst setup +2.2 ps at SS, worst hold +3.7 ps at FF); the same 6
-clock pins stay open. No port path is among the misses. The tables below
-come from run R9e, the same global and detailed route with an earlier ECO;
-R12's port clock report and its network report on sign-off's extraction
-gave the same figures (``runs/route_r12.rst``).
+The block has not yet signed off. Release 1.0 is commit ``e148bd0``. Its
+release run R13, ``make signoff`` from a clean clone with an empty build,
+rebuilt run R12's route and ECO to the figure ; its sign-off run had not ended when the release was recorded, so R13 has no verdict. R12, the same
+flow from an empty build, passes setup and hold at every corner in both
+modes in sign-off (worst setup +2.2 ps at SS, worst hold +3.7 ps at FF),
+and every other check but one: 6 register clock pins exceed 60 ps of slew
+at TT. No port path is among the misses. A first release run, R11 of
+commit ``de79633``, also left hold at SS 0.14 ps short on one scan input,
+which the ECO of ``db317bf`` closes. The tables below come from run R9e,
+the same global and detailed route with an earlier ECO; R12's port clock
+report and its network report on sign-off's extraction gave the same
+figures (``runs/route_r12.rst``).
 
 2. Pins
 =======

@@ -18,14 +18,15 @@ seven SRAM macros, and sits in a 5:1 strip between the forward transform on
 its south edge and the entropy coder on its north edge.
 
 This specification describes release 1.0 of the block, the design,
-constraints and flow of commit ``de79633``. Its release run (R11, a whole
-``make signoff`` from a clean build) did not sign it off: hold at SS missed
-by 0.14 ps on one scan input and six register clock pins exceeded the
-clock-pin slew limit at TT (the run table in ``runs/`` and its release
-record). The post-route ECO of commit ``db317bf`` closes the hold miss: run
-R12, that flow from an empty build, passes setup and hold at every corner
-in sign-off, and the clock-pin slew of the same six pins is the one open
-check.
+constraints and flow of commit ``e148bd0``. Its release run R13, a whole
+``make signoff`` from a clean clone with an empty build, rebuilt the
+global route, the detailed route and the post-route ECO of run R12 to the
+figure ; its sign-off run had not ended when the release was recorded, since on that run's machine the flow took about twice R12's time (the run table in ``runs/`` and its release record).
+R12, the same flow from an empty build, passes every sign-off check but
+the clock-pin slew at TT, where six register clock pins exceed the limit,
+so the block is not signed off. A first release run, R11 of commit
+``de79633``, also left hold at SS 0.14 ps short on one scan input; the
+post-route ECO of commit ``db317bf`` closes that miss.
 
 The build parameter ``LANES`` sets the number of quantize lanes, 4 or 8, the
 two values that split a bank word evenly. It is set by the macro

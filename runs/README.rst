@@ -64,6 +64,7 @@ its own extraction; its detailed route ran the router's first pass only.
    R11   release      4      met (19)    n/a         -0.14 (20)  0         0      n/a         release_1_0.rst
    R12   final        4      +2.2 (21)   0.0         +3.7        0         0      20,761      route_r12.rst
    T1    route        4      -34.8 (22)  -0.72       +14.2       0         n/a    n/a         clock_split_t1.rst
+   R13   release      4      +2.2 (23)   0.0         +3.7        0         0      n/a         release_1_0.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -129,6 +130,11 @@ whole sign-off run; hold is the worst over SS, TT and FF (+11.5 ps at SS).
 (22) R12's tree-stage database through the global route stage with
 ``RDOQ_CLOCK_SPLIT = 1`` (leaf buffers of their own for the SRAM clock pins
 and for registers over 60 um from their leaf buffer); not routed.
+
+(23) The release run of release 1.0: ``make signoff`` from a clean clone of
+commit ``e148bd0``. Its global route, router passes and ECO gave R12's
+figures exactly; the figures are the flow's extraction after the ECO. Its
+sign-off run had not ended when the record was written (see the record).
 
 R9ef is R9e's final database timed by the whole sign-off run with its own
 extraction; hold is the worst over SS, TT and FF (+3.2 ps at FF), and the

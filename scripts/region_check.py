@@ -115,7 +115,6 @@ def main():
 
     print("REGIONS FAIL" if failed else "REGIONS PASS")
     sys.exit(1 if failed else 0)
-    sys.exit(1 if failed else 0)
 
 
 main()
