@@ -157,7 +157,7 @@ module rdoq_coef_in
   assign last_open  = LANES == 8 || pass_tail;
 
   always_ff @(posedge clk) begin
-    if (reset_early) begin
+    if (reset_early || reset) begin
       coef_ready <= 1'b0;
     end else if (next_first) begin
       coef_ready <= first_open;

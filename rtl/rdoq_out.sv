@@ -184,7 +184,7 @@ module rdoq_out
   assign last_beat = read_second & entry_tu_end[read_index];
 
   always_ff @(posedge clk) begin
-    if (reset_early) begin
+    if (reset_early || reset) begin
       lvl_valid       <= 1'b0;
       lvl_group_end   <= 1'b0;
       lvl_group_coded <= 1'b0;

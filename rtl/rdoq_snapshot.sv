@@ -78,7 +78,7 @@ module rdoq_snapshot
   // Low for a cycle when the held write will meet the read of a first beat
   // taken in this cycle.
   always_ff @(posedge clk) begin
-    if (reset_early) begin
+    if (reset_early || reset) begin
       snap_ready <= 1'b0;
     end else begin
       snap_ready <= !pending_next || !start_handshake;
