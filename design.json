@@ -39,6 +39,7 @@
       "+test=mixed +seed=2",
       "+test=tables",
       "+test=reset_core",
+      "+test=reset_pulse",
       "+test=reset_cfg",
       "+test=snapshot",
       "+test=extremes",

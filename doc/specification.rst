@@ -612,7 +612,7 @@ cells.
 ===============
 
 The testbench checks the block at its ports against its reference model in
-the twelve runs of the sign-off, and ``make bench`` repeats each of them from
+the thirteen runs of the sign-off, and ``make bench`` repeats each of them from
 three random starts. That build also defines ``RDOQ_BENCH_PROBES``, which adds
 the checks below on names in the RTL hierarchy. The sign-off builds the bench
 without them, since its bench may not reach inside the design and its

@@ -249,13 +249,16 @@ module rdoq_tb;
   int           coef_gap_max;
   int           stall_percent;
   int           stall_max;
+  bit           output_hold;
 
   // Monitor
   longint       cycle;
   longint       last_progress;
-  int           core_reset_count;
+  longint       core_edge;
+  longint       reset_first_edge = -1000;
+  longint       reset_last_edge = -1000;
+  bit           core_reset_seen;
   bit           core_initialized;
-  bit           core_reset_settled;
   bit           core_release_watch;
   longint       core_release_cycle;
   bit           release_coef_pending;
@@ -503,6 +506,49 @@ module rdoq_tb;
   endtask
 
   // ==========================================================================
+  // Core reset as the pin synchronizer samples it
+  // ==========================================================================
+
+  // A reset pulse can fall between two monitor samples, so the reset is
+  // followed by the rising edges of clk that see rst_n low. Two or more
+  // edges that see it high start a new reset, because the tree then lets an
+  // ordinary edge through between the two.
+  initial begin
+    wait (settings_ready);
+    forever begin
+      @(posedge clk);
+      core_edge++;
+      if (!rst_n) begin
+        if (core_edge - reset_last_edge > 2) reset_first_edge = core_edge;
+        reset_last_edge = core_edge;
+      end
+    end
+  end
+
+  // A coefficient beat taken at the coming edge is lost, because the leaf
+  // level of the tree clears the input at that edge or a later one, up to
+  // the fourth edge after the last that sees rst_n low
+  function automatic bit core_beat_lost();
+    return core_edge - reset_last_edge <= 3;
+  endfunction
+
+  // The branch level of the tree clears the ready flops and the level
+  // output register from the third edge after the first that sees rst_n
+  // low to the third edge after the last
+  function automatic bit core_ports_closed();
+    return core_beat_lost() && core_edge - reset_first_edge >= 3;
+  endfunction
+
+  function automatic string open_ports();
+    string names;
+    names = "";
+    if (coef_ready) names = {names, " coef_ready"};
+    if (snap_ready) names = {names, " snap_ready"};
+    if (lvl_valid) names = {names, " lvl_valid offering ", describe_beat(port_beat())};
+    return names;
+  endfunction
+
+  // ==========================================================================
   // Core-side drivers, acting at the falling edge of clk
   // ==========================================================================
 
@@ -537,8 +583,9 @@ module rdoq_tb;
   endtask
 
   task automatic drive_coef();
-    // During a core reset the current TU is offered again from its first beat
-    if (!rst_n) begin
+    // During a core reset, and until the reset tree has cleared the input
+    // for the last time, the current TU is offered again from its first beat
+    if (!rst_n || core_beat_lost()) begin
       if (driving_tu == null && tu_queue.size() > 0) driving_tu = tu_queue.pop_front();
       driving_beat = 0;
       coef_idle = 0;
@@ -641,7 +688,9 @@ module rdoq_tb;
   endtask
 
   task automatic drive_output_ready();
-    if (stall_left > 0) begin
+    if (output_hold) begin
+      lvl_ready = 1'b0;
+    end else if (stall_left > 0) begin
       lvl_ready = 1'b0;
       stall_left--;
     end else if (stall_percent > 0 && rng.percent(stall_percent)) begin
@@ -852,35 +901,36 @@ module rdoq_tb;
     actual = port_beat();
     if (coef_taken || snap_taken || level_taken) last_progress = cycle;
 
-    // Core reset
-    if (!rst_n) begin
-      core_reset_count++;
-      core_release_watch = 1'b0;
-    end else begin
-      if (core_reset_count > 0) begin
-        core_release_watch = 1'b1;
-        core_release_cycle = cycle;
-        release_coef_pending = coef_valid;
-        release_snap_pending = snap_valid;
-      end
-      core_reset_count = 0;
-    end
-    if (core_reset_count == CORE_RESET_SETTLE) flush_core();
+    // Core reset, dropping every TU once the ports have closed
+    if (core_edge - reset_first_edge == 3) begin
+      flush_core();
 
-    // Power-up state is unknown until the first core reset has passed the
-    // reset tree, so the design's assertions and the level port wait for it.
-    if (core_reset_count == CORE_RESET_SETTLE && !core_initialized) begin
-      core_initialized = 1'b1;
-      $asserton(0, dut);
+      // Power-up state is unknown until the first core reset has passed the
+      // reset tree, so the design's assertions and the level port wait for it.
+      if (!core_initialized) begin
+        core_initialized = 1'b1;
+        $asserton(0, dut);
+      end
     end
-    core_reset_settled = !rst_n && core_reset_count >= CORE_RESET_SETTLE;
-    if (core_reset_settled) begin
-      if (coef_ready) fail("coef_ready high during a core reset");
-      if (snap_ready) fail("snap_ready high during a core reset");
-      if (lvl_valid) fail("lvl_valid high during a core reset");
+    if (core_ports_closed() && open_ports() != "") begin
+      fail($sformatf("ports open during a core reset, %0d clk edges after the first that sampled rst_n low:%s",
+                     core_edge - reset_first_edge, open_ports()));
+    end
+    if (core_initialized && lvl_valid && expected.size() == 0) begin
+      fail($sformatf("lvl_valid high with no TU awaiting output, offering %s", describe_beat(actual)));
     end
 
     // Ports open again after a core reset
+    if (!rst_n) begin
+      core_reset_seen = 1'b1;
+      core_release_watch = 1'b0;
+    end else if (core_reset_seen || core_edge == reset_last_edge) begin
+      core_reset_seen = 1'b0;
+      core_release_watch = 1'b1;
+      core_release_cycle = cycle;
+      release_coef_pending = coef_valid;
+      release_snap_pending = snap_valid;
+    end
     if (core_release_watch) begin
       if (coef_taken) release_coef_pending = 1'b0;
       if (snap_taken) release_snap_pending = 1'b0;
@@ -892,11 +942,11 @@ module rdoq_tb;
     end
 
     // Output held while stalled
-    if (held_valid && rst_n) begin
+    if (held_valid && rst_n && !core_ports_closed()) begin
       if (!lvl_valid) fail("lvl_valid fell before its beat was taken");
       if (actual != held_beat) fail($sformatf("level beat changed while stalled: was %s, now %s", describe_beat(held_beat), describe_beat(actual)));
     end
-    held_valid = lvl_valid && !lvl_ready && rst_n;
+    held_valid = lvl_valid && !lvl_ready && rst_n && !core_ports_closed();
     held_beat = actual;
     if (lvl_valid && !lvl_ready) stalled_cycles++;
 
@@ -904,8 +954,9 @@ module rdoq_tb;
     check_probes();
 `endif
 
-    // Transfers at the coming edge, the TU-start read ahead of a write
-    if (coef_taken && rst_n) accept_coef_beat();
+    // Transfers at the coming edge, the TU-start read ahead of a write. A
+    // coefficient beat is not counted once the reset has reached the tree.
+    if (coef_taken && rst_n && !core_beat_lost()) accept_coef_beat();
     if (snap_taken) begin
       if (!rst_n) reset_snap_writes++;
       accept_snap_write();
@@ -967,6 +1018,10 @@ module rdoq_tb;
   task automatic check_probes();
     if (probe_decode_drop) probe_decode_drops++;
     if (!core_initialized || !rst_n) return;
+
+    // The bench drops its TUs before the leaf level has cleared the lanes
+    if (core_beat_lost() && core_edge - reset_first_edge <= 3) return;
+
     if (input_tu == null && expected.size() == 0) begin
       probe_idle_cycles++;
       for (int i = 0; i < LANES; i++) begin
@@ -1753,6 +1808,169 @@ module rdoq_tb;
   endtask
 
   // ==========================================================================
+  // Run: core reset pulse that one clock edge samples
+  // ==========================================================================
+
+  task automatic after_rising_edge();
+    @(posedge clk);
+    #(period_ns * 0.1);
+  endtask
+
+  function automatic bit first_beat_waiting(rdoq_tu tu);
+    if (driving_tu == null || driving_tu.tu != tu || driving_beat != 0) return 1'b0;
+    return coef_valid && coef_first && !coef_ready;
+  endfunction
+
+  // rst_n falls 0.4 cycle before edge E0 and rises 0.3 cycle after it, so
+  // E0 alone samples it low. The ports close at E3, stay closed at E4 while
+  // the leaf level clears the logic behind them, and open at E5. The first
+  // beat of next_tu, or one held at the input since before the pulse, and a
+  // snapshot write offered in the cycle after E5 are taken at E6.
+  task automatic pulse_one_edge(string variant, rdoq_tu next_tu, logic [7:0] snapshot_address, output int dropped);
+    int    in_flight;
+    int    dropped_before;
+    int    accepted_before;
+    int    writes_before;
+    string open;
+
+    in_flight = expected.size() + ((input_tu != null) ? 1 : 0);
+    dropped_before = tus_dropped;
+    accepted_before = tus_accepted;
+    writes_before = snap_writes;
+
+    // Pulse around E0
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+
+    for (int n = 1; n <= 6; n++) begin
+      after_rising_edge();
+      open = open_ports();
+
+      if (n == 1 && (reset_first_edge != reset_last_edge || core_edge - reset_last_edge != 1)) begin
+        fail($sformatf("bench error: the pulse was not sampled by exactly one clk edge (edges %0d to %0d)", reset_first_edge, reset_last_edge));
+      end
+
+      if ((n == 3 || n == 4) && open != "") fail($sformatf("reset_pulse, %s: ports open after E%0d:%s", variant, n, open));
+
+      // Every TU in the block dropped by the pulse
+      if (n == 4) begin
+        if (tus_dropped - dropped_before != in_flight) begin
+          fail($sformatf("reset_pulse, %s: %0d TUs were in the block, %0d counted as dropped", variant, in_flight, tus_dropped - dropped_before));
+        end
+        stall_left = 0;
+        output_hold = 1'b0;
+      end
+
+      // Ports open, and a transfer offered at once on each input
+      if (n == 5) begin
+        if (!coef_ready || !snap_ready || lvl_valid) begin
+          fail($sformatf("reset_pulse, %s: after E5 coef_ready %b, snap_ready %b and lvl_valid %b, expected 1, 1 and 0",
+                         variant, coef_ready, snap_ready, lvl_valid));
+        end
+        if (next_tu != null) send(next_tu);
+        send_snapshot(snapshot_address, random_word64());
+      end
+
+      if (n == 6) begin
+        if (tus_accepted != accepted_before + 1) fail($sformatf("reset_pulse, %s: first beat offered after E5 not taken at E6", variant));
+        if (snap_writes != writes_before + 1) fail($sformatf("reset_pulse, %s: snapshot write offered after E5 not taken at E6", variant));
+      end
+    end
+    dropped = in_flight;
+  endtask
+
+  task automatic run_reset_pulse();
+    int     qps [$] = '{14, 33, 50};
+    int     base;
+    int     tries;
+    int     attempts;
+    int     ready_low;
+    int     checked_before;
+    int     dropped_open;
+    int     dropped_busy;
+    bit     found;
+    rdoq_tu waiting;
+
+    load_operands(qps);
+    load_rates('{0, 1, 2, 3});
+    fill_snapshots();
+
+    // Input open and idle, a group's first beat waiting at the output
+    base = tus_accepted;
+    for (int i = 0; i < 8; i++) send(make_tu(i % 2, pick(qps), i % 3 == 0, rng.below(240), NATURAL));
+    found = 1'b0;
+    tries = 0;
+    while (!found) begin
+      after_rising_edge();
+      found = tus_accepted == base + 8 && driving_tu == null && input_tu == null && coef_ready && !coef_valid &&
+              expected.size() >= 2 && lvl_valid && !lvl_group_end;
+      tries++;
+      if (tries > 3000) fail("reset_pulse: input never idle and open with a first level beat waiting");
+    end
+    output_hold = 1'b1;
+    repeat (8) after_rising_edge();
+    if (!coef_ready || coef_valid || !lvl_valid || lvl_group_end || expected.size() < 2) begin
+      fail("reset_pulse: input or output changed while the output was held before the pulse");
+    end
+    pulse_one_edge("input open", make_tu(1, pick(qps), 0, rng.below(240), NATURAL), 8'd250, dropped_open);
+
+    checked_before = tus_checked;
+    stall_percent = 20;
+    stall_max = 6;
+    coef_gap_percent = 10;
+    coef_gap_max = 3;
+    send_traffic(12, qps, 0);
+    wait_idle();
+    if (tus_checked - checked_before != 13) fail("reset_pulse: traffic after the pulse with the input open not all checked");
+
+    // Pair busy and the next first beat held at the input. At four lanes the
+    // TU ahead of it is taken only in the tail of the pass before, so random
+    // stalls stretch that tail until the output can be held inside it.
+    coef_gap_percent = 0;
+    stall_percent = 50;
+    stall_max = 8;
+    found = 1'b0;
+    for (attempts = 1; attempts <= 40 && !found; attempts++) begin
+      wait_idle();
+      base = tus_accepted;
+      send(make_tu(2, pick(qps), 0, rng.below(240), NATURAL));
+      send(make_tu(0, pick(qps), 1, rng.below(240), NATURAL));
+      waiting = make_tu(0, pick(qps), 0, rng.below(240), NATURAL);
+      send(waiting);
+      ready_low = 0;
+      while (!found && tus_accepted < base + 3) begin
+        after_rising_edge();
+        ready_low = lvl_ready ? 0 : ready_low + 1;
+        found = ready_low >= 3 && first_beat_waiting(waiting) && expected.size() >= 2 && lvl_valid && !lvl_group_end;
+      end
+    end
+    if (!found) fail("reset_pulse: no first beat was held by a busy pair while a first level beat waited");
+
+    // No read advances once lvl_ready has been low at three edges
+    output_hold = 1'b1;
+    stall_percent = 0;
+    repeat (8) after_rising_edge();
+    if (!first_beat_waiting(waiting) || !lvl_valid || lvl_group_end || expected.size() < 2) begin
+      fail("reset_pulse: input or output changed while the output was held before the pulse");
+    end
+    pulse_one_edge("pair busy", null, 8'd251, dropped_busy);
+
+    checked_before = tus_checked;
+    stall_percent = 20;
+    coef_gap_percent = 10;
+    send_traffic(12, qps, 0);
+    wait_idle();
+    if (tus_checked - checked_before != 13) fail("reset_pulse: traffic after the pulse with a pair busy not all checked");
+
+    $display("reset_pulse: %0d TUs dropped with the input open, %0d with a pair busy, the busy pair held in attempt %0d",
+             dropped_open, dropped_busy, attempts - 1);
+  endtask
+
+  // ==========================================================================
   // Run: configuration reset alone in mid-traffic
   // ==========================================================================
 
@@ -2460,17 +2678,18 @@ module rdoq_tb;
     wait (settings_ready);
     start_run();
     case (test_name)
-      "workload":   run_workload();
-      "mixed":      run_mixed();
-      "tables":     run_tables();
-      "reset_core": run_reset_core();
-      "reset_cfg":  run_reset_cfg();
-      "snapshot":   run_snapshot();
-      "extremes":   run_extremes();
-      "commit":     run_commit();
-      "operands":   run_operands();
-      "cases":      run_cases();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    run_workload();
+      "mixed":       run_mixed();
+      "tables":      run_tables();
+      "reset_core":  run_reset_core();
+      "reset_pulse": run_reset_pulse();
+      "reset_cfg":   run_reset_cfg();
+      "snapshot":    run_snapshot();
+      "extremes":    run_extremes();
+      "commit":      run_commit();
+      "operands":    run_operands();
+      "cases":       run_cases();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
