@@ -119,12 +119,17 @@ rests on an SRAM view.
 =========
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration
-domain. Both are active low, and the top may assert and release either at
-any time, with no relation to any clock. Each pin feeds only a two-flop
-synchronizer, whose output passes a two-level registered tree before it
-acts, so a reset takes effect at the fourth rising edge of its clock after
-the pin falls and ends at the fourth edge after it rises. The first cycle
-after a reset ends is an ordinary cycle. What each reset does on its own is
+domain. Both are active low, and the top may assert and release either with
+no relation to any clock. Each pin must be held low for at least one period
+of its clock plus the synchronizer's setup and hold time, so that a rising
+edge samples it. A shorter pulse may be missed, and a pulse that one edge
+samples resets the domain for one cycle. Each pin feeds only a two-flop
+synchronizer without an asynchronous clear, whose output passes a two-level
+registered tree before it acts. The ports close at the fourth rising edge of
+the domain's clock after the pin falls, and the logic behind them leaves its
+reset at the fourth edge after the pin rises. The ports open one edge later,
+at the fifth, where the reset ends. The first cycle after a reset ends is an
+ordinary cycle. What each reset does on its own is
 given below (block specification, section 4, and interface, section 6).
 
 .. table:: Effect of each reset alone

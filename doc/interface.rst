@@ -8,7 +8,9 @@ RDOQ quantizer: interface
 All ports but the register port and ``cfg_*`` are timed on ``clk``. A
 transfer on a valid/ready port happens in a cycle in which both are high at
 the rising edge. A sender may drop its valid before the transfer, and a beat is taken
-only in a cycle in which valid and ready are both high. No output depends on
+only in a cycle in which valid and ready are both high. Until the transfer
+the sender may change the beat, header included, in any cycle, and only the
+values at the handshake count. No output depends on
 an input of the same clock in the same cycle. The budgets count from the mean clock arrival at the registers.
 
 .. table:: Ports
@@ -72,6 +74,12 @@ still being read, during a rate-table load or commit (section 5.3), and at 4
 lanes before a TU's last beat until the read pass ahead has at most two
 cycles left. It is a register and can fall or rise in any cycle.
 
+The hold is decided in the cycle before the beat, and a pass counts from the
+cycle after its TU's last bank write. A 4x4 TU whose first beat is taken in
+the cycle right after the previous TU's last beat, and whose last beat
+follows at once, is therefore not held. It then waits for the whole pass
+ahead, at most 287 cycles behind a 32x32 TU.
+
 3. Level output
 ===============
 
@@ -104,10 +112,10 @@ it is taken. ``lvl_ready`` may fall in any cycle. The block then stops its
 read side within its stall tree and holds every beat under way in its skid
 FIFO, so no beat is lost or repeated. TUs leave in the order they arrived.
 
-With ``lvl_ready`` held high, a 32x32 TU's cost beat is taken at most
-1024/LANES + 32 cycles after its last coefficient beat (288 at 4 lanes), and
-a stream of 32x32 TUs is taken at one TU per at most the same number of
-cycles.
+With ``lvl_ready`` held high since the first beat of the oldest TU in the
+block, the cost beat of every TU is taken at most 1024/LANES + 32 cycles
+after its last coefficient beat (288 at 4 lanes), and a stream of 32x32 TUs
+is taken at one TU per at most the same number of cycles.
 
 A TU sent to an idle block (no TU in flight and the output drained), with
 ``coef_valid`` high on every beat and ``lvl_ready`` held high, has the
@@ -137,8 +145,8 @@ lanes, and that run fails when a TU takes any other count.
 --------
 
 A transfer on ``snap_*`` writes ``snap_data`` to word ``snap_addr`` of the
-snapshot bank. ``snap_ready`` is low during a core reset and may also be low
-for a cycle after a write that met a TU-start read.
+snapshot bank. ``snap_ready`` is low during a core reset and in the cycle
+after one in which both a snapshot write and a TU's first beat were taken.
 
 4.2 Word format
 ---------------
@@ -182,7 +190,8 @@ configuration cycles, and a rate-table command waits as section 5.3 says.
 ----------------
 
 Addresses are word addresses. A read of an address not listed returns 0, and
-a write to it has no effect. Bits not listed read as 0.
+a write to it has no effect. A read of a W register returns 0 and has no
+effect. Bits not listed read as 0.
 
 .. table:: Registers
 
@@ -249,20 +258,33 @@ snapshot bank keep their values over both resets.
                            that reaches the core side during the reset waits until
                            it ends, and is then performed and acknowledged.
    Config (``cfg_rst_n``)  ``reg_ack`` is low during the reset. An access cut by the
-                           reset may or may not have taken effect. The core side
-                           drops a waiting access when its request falls and never
-                           acknowledges it. The core's traffic is not affected.
+                           reset may or may not have taken effect. The host may drop
+                           ``reg_req`` at any time during the reset, and until the
+                           reset acts ``reg_ack`` can still rise for the cut access.
+                           The core side drops a waiting access when its request
+                           falls and never acknowledges it. A request that is still
+                           high when the reset ends is taken as a new access, with
+                           ``reg_write``, ``reg_addr`` and ``reg_wdata`` as they are
+                           then. The core's traffic is not affected.
    ======================  =========================================================
 
-A reset pin passes a two-flop synchronizer and a two-level tree before it
-acts. ``coef_ready``, ``snap_ready`` and ``lvl_valid`` fall at the fourth
-rising edge of ``clk`` after ``rst_n`` falls, and the ports open again from
-the fourth rising edge after it rises. ``reg_ack`` follows ``cfg_rst_n`` in
-the same way on ``cfg_clk``.
+A reset pin passes a two-flop synchronizer without an asynchronous clear and
+a two-level tree before it acts. Each reset pin must be held low for at least
+one period of its clock plus the synchronizer's setup and hold time, so that
+a rising edge samples it. A shorter pulse may be missed. A pulse that one
+edge samples resets the domain for one cycle.
 
-After a core reset the next beat taken must be the first beat of a TU. A
-register access that was under way in the core when the core reset came is
-performed again after the reset, which has the same effect, and is
-acknowledged once. A write of RATE_LOAD = 1 under way therefore sets LOAD again
-after the reset clears it. The first cycle after either reset ends is an ordinary
-cycle: a transfer offered in it is taken as usual.
+``coef_ready``, ``snap_ready`` and ``lvl_valid`` fall at the fourth rising
+edge of ``clk`` after ``rst_n`` falls. The logic behind them leaves its reset
+at the fourth rising edge after ``rst_n`` rises, and ``coef_ready`` and
+``snap_ready`` open at the fifth, so the core reset ends there. ``lvl_valid``
+stays low until a TU taken after the reset has been processed. ``reg_ack``
+follows ``cfg_rst_n`` in the same way on ``cfg_clk``.
+
+After a core reset the next beat taken must be the first beat of a TU. An
+access that the core had not yet performed when its reset came, one waiting
+for the engines included, is performed after it. One that it had performed
+may or may not be performed again, and is acknowledged once. A host that
+needs LOAD reads RATE_LOAD after every core reset (block specification,
+section 4.2). The first cycle after either reset ends is an ordinary cycle:
+a transfer offered in it is taken as usual.

@@ -340,7 +340,7 @@ given below for both lane counts.
    Last beat to last bank write        1        1
    Read pass, 64 groups                256      128
    Bank read and lane pipeline         11       11
-   Network transport                   1        1
+   Network transport                   0        1
    Engine, last group                  9        9
    Group settle and last-group search  6        6
    Output register                     1        1
@@ -352,7 +352,12 @@ given below for both lane counts.
 The totals are the largest latencies that the bench measures (runs
 ``test=workload`` and ``test=operands``). A thread starts its group only in
 its own phase of the engine, so an isolated TU at 4 lanes takes one of two
-latencies a cycle apart, as the interface lists.
+latencies a cycle apart, as the interface lists. At 4 lanes a thread starts
+its group once the second of the group's four beats has landed, so the
+network transport of the last beat overlaps the thread's first pair reads
+and adds no cycle. At 8 lanes a thread starts after the first of two beats,
+and in the later engine phase its first read comes in the cycle after the
+last beat's transport.
 
 At 8 lanes a 32x32 TU arrives in 128 beats and is read in 128 cycles, so TUs
 follow each other with a gap of one or two cycles while a pair is freed.
@@ -362,7 +367,14 @@ beats. A TU that waited for the pass ahead of it would see about 408 cycles
 against the limit of 288 (review finding R3). At 4 lanes ``coef_ready``
 therefore takes a TU's last beat only when the read pass ahead has at most
 two reads left, counting the one about to be issued. Throughput is
-unchanged, since the read pass is the bottleneck.
+unchanged, since the read pass is the bottleneck. The hold is decided in the
+cycle before the beat, and a pass counts from the cycle after its TU's last
+bank write. A 4x4 TU whose first beat is taken in the cycle right after the
+previous TU's last beat, and whose last beat follows at once, is therefore
+not held. It then waits for the whole pass ahead, at most 287 cycles behind a
+32x32 TU. Its levels leave at the same time either way, since its pass
+follows the pass ahead, and it stays within the limit of 1024/LANES + 32
+cycles.
 
 3.7 Size
 --------
@@ -490,9 +502,14 @@ operand tables.
 The resets ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the
 pin. Each passes a two-flop synchronizer and then a registered tree of
 duplicated flops (two levels, one leaf per floorplan region), and acts
-synchronously. Datapath registers have no reset. Each ready flop takes its
-reset from the tree level ahead of the leaf that resets the logic behind it,
-so a port closes in the first cycle in which that logic is in reset.
+synchronously. Datapath registers have no reset. Each ready flop, and the
+valid and flag bits of the output register, are cleared by both levels of
+the tree. The branch closes the port in the first cycle in which the logic
+behind it is in reset, and the leaf holds it closed in the last such cycle.
+The port's first value after the reset is therefore formed from reset state,
+and the port opens one edge after the logic behind it leaves its reset, also
+after a reset that only one edge samples. ``reg_ack`` is built the same way
+on ``cfg_clk``.
 
 The two domains cross only in ``u_regs``, by a four-phase handshake with
 two-flop synchronizers on request and acknowledge. Address, write data and
@@ -511,7 +528,9 @@ and the others in ``test=reset_cfg``.
    Core reset, LOAD write waiting    The TUs in the block are dropped and LOAD is cleared. The
                                      write of RATE_LOAD = 1 that waited for the engines is
                                      performed again after the reset and acknowledged once, so
-                                     LOAD is 1 and the input stays closed.
+                                     LOAD is 1 again. The input is open from the end of the
+                                     reset until the repeated write closes it at a TU boundary,
+                                     and a TU taken in between uses the old tables.
    Core reset during a table load    LOAD is cleared and the input opens when the reset ends.
                                      Words committed before the reset stay, and a commit under
                                      way is performed again after it. Until the host ends its
