@@ -532,11 +532,11 @@ module rdoq_tb;
     return core_edge - reset_last_edge <= 3;
   endfunction
 
-  // The branch level of the tree clears the ready flops and the level
-  // output register from the third edge after the first that sees rst_n
-  // low to the third edge after the last
+  // Both levels of the tree clear the ready flops and the level output
+  // register, from the third edge after the first that sees rst_n low to
+  // the fourth edge after the last
   function automatic bit core_ports_closed();
-    return core_beat_lost() && core_edge - reset_first_edge >= 3;
+    return core_edge - reset_last_edge <= 4 && core_edge - reset_first_edge >= 3;
   endfunction
 
   function automatic string open_ports();
