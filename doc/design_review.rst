@@ -42,9 +42,9 @@ their plusargs (``test=...``).
                    started before it.                           TU's first beat.
    R10   Minor     No field gave the final coded-group mask.    No mask. A group is coded when its flag is      Interface section 3 and the bench's
                                                                 set and it lies at or before the last group.    output checker
-   R11   Minor     A ready port could accept in the first       Ready flops and the output register's valid     ``test=reset_core`` port assertions
-                   cycle of a reset.                            and flags are cleared by both tree levels, so   and ``test=reset_pulse`` (a reset
-                                                                a port closes with the logic behind it and      that one edge samples)
+   R11   Minor     A ready port could accept in the first       Ready flops and the output register's valid     ``test=reset_core`` port assertions,
+                   cycle of a reset.                            and flags are cleared by both tree levels, so   a reset that one edge samples among
+                                                                a port closes with the logic behind it and      them
                                                                 opens one edge after that logic leaves reset.
    R12   Minor     Output flags were unknown after reset.       The flag bits of the output register are        Four-state simulation after reset
                    reset.

@@ -631,7 +631,7 @@ cells.
 ===============
 
 The testbench checks the block at its ports against its reference model in
-the thirteen runs of the sign-off, and ``make bench`` repeats each of them from
+the twelve runs of the sign-off, and ``make bench`` repeats each of them from
 three random starts. That build also defines ``RDOQ_BENCH_PROBES``, which adds
 the checks below on names in the RTL hierarchy. The sign-off builds the bench
 without them, since its bench may not reach inside the design and its
@@ -668,7 +668,7 @@ bench changed as the table below gives.
                                        dropped request
    Both outcomes of a cut write met    Fewer offsets in either sweep                  Cut writes not both written and dropped
    Decode drop reached                 Release offset 15 left out of the sweep        No request dropped in its decode cycle
-   Ports closed through a reset of     Ready flops and level output register          ``test=reset_pulse``: ports open after the
+   Ports closed through a reset of     Ready flops and level output register          ``test=reset_core``: ports open after the
    one edge                            cleared by the branch level alone              fourth edge, a stale level beat offered
    Ports closed to the fifth edge      Ready flops and level output register          ``test=mixed``: ports open at the power-up
    after ``rst_n`` rises               cleared by the branch level alone              reset, 15 edges after its first low edge

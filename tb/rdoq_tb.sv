@@ -2681,8 +2681,10 @@ module rdoq_tb;
       "workload":    run_workload();
       "mixed":       run_mixed();
       "tables":      run_tables();
-      "reset_core":  run_reset_core();
-      "reset_pulse": run_reset_pulse();
+      "reset_core":  begin
+                       run_reset_core();
+                       run_reset_pulse();
+                     end
       "reset_cfg":   run_reset_cfg();
       "snapshot":    run_snapshot();
       "extremes":    run_extremes();

@@ -23,7 +23,7 @@ fi
 
 # Runs
 failed=0
-for run in "+test=workload" "+test=mixed +seed=1" "+test=mixed +seed=2" "+test=operands" "+test=reset_pulse"; do
+for run in "+test=workload" "+test=mixed +seed=1" "+test=mixed +seed=2" "+test=operands" "+test=reset_core"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/$name.log"
   # shellcheck disable=SC2086

@@ -32,7 +32,6 @@ else
         "+test=mixed +seed=2"
         "+test=tables"
         "+test=reset_core"
-        "+test=reset_pulse"
         "+test=reset_cfg"
         "+test=snapshot"
         "+test=extremes"
