@@ -1895,6 +1895,13 @@ module rdoq_tb;
     bit     found;
     rdoq_tu waiting;
 
+    // Drivers as at the start of a run
+    wait_idle();
+    coef_gap_percent = 0;
+    coef_gap_max = 1;
+    stall_percent = 0;
+    stall_max = 1;
+
     load_operands(qps);
     load_rates('{0, 1, 2, 3});
     fill_snapshots();
