@@ -668,8 +668,10 @@ bench changed as the table below gives.
                                        dropped request
    Both outcomes of a cut write met    Fewer offsets in either sweep                  Cut writes not both written and dropped
    Decode drop reached                 Release offset 15 left out of the sweep        No request dropped in its decode cycle
-   Ports closed through a reset of     Ready flops and level output register          ``test=reset_core``: ports open after the
-   one edge                            cleared by the branch level alone              fourth edge, a stale level beat offered
+   Ports closed through a reset of     Ready flops and level output register          The one-edge cases of ``test=reset_core``,
+   one edge                            cleared by the branch level alone, ports       then a run of their own: ports open after
+                                       checked closed to the third edge after the     the fourth edge, a stale level beat offered
+                                       last low edge
    Ports closed to the fifth edge      Ready flops and level output register          ``test=mixed``: ports open at the power-up
    after ``rst_n`` rises               cleared by the branch level alone              reset, 15 edges after its first low edge
    ==================================  =============================================  ===========================================

@@ -1,0 +1,130 @@
+.. ==========================================================================
+.. route_r14.rst : R14, the layout after the core-reset mend
+.. ==========================================================================
+
+==============================================
+R14: the layout after the core-reset mend
+==============================================
+
+R14 is ``make gds`` and then ``make signoff`` from an empty ``build/`` in a
+clean clone. The RTL is that of commit ``f492f73``, in which ``coef_ready``,
+``snap_ready`` and the level output register are cleared by both levels of
+the reset tree. The flow, the constraints and the limits are those of
+release 1.0 (``e148bd0``), so R14 differs from R12 and R13 only by that RTL
+change. The flow stages ran on ``f492f73``. The clone was then brought to
+the testbench and document commits that followed, which change no input
+of a flow stage (every stage read "inputs unchanged, kept"), and the
+sign-off ran there.
+
+1. Stages
+=========
+
+.. table:: R14, stage ends (UTC) and time
+
+   ============  ========  =========
+   Stage         End       Time
+   ============  ========  =========
+   synthesis     16:09:52  5 min
+   floorplan     16:11:15  1 min
+   global place  16:18:30  7 min
+   place         16:22:59  5 min
+   tree          16:37:38  15 min
+   global route  17:08:36  31 min
+   route         18:33:15  85 min
+   ECO           19:16:26  43 min
+   final, GDS    19:29:48  13 min
+   ============  ========  =========
+
+``make gds`` took 3 h 25 min. Synthesis gave 136,404 cells (22,832.4 um2
+with macros).
+
+2. Global route
+===============
+
+Global route had no overflow (1,393,724 um of wire). Its setup repair took
+the worst slack from -121.3 to -55.7 ps at SS (TNS -2,212.3 ps), where R12
+read -26.8 ps, and its hold repair added 746 buffers (-30.4 to +15.0 ps at
+FF). The worst endpoints are engine 0's decision stage, as in every run
+since R7, and ``u_coef_in/coef_ready`` at -38.4 ps from ``coef_first``.
+
+A probe of the two worst paths on the global-route parasitics shows the
+cause. The path from ``c_thread[1]`` to a state register of decision slot 0
+is launched 66 ps late against its capture (clock arrival 502.2 ps through
+``clk_tap_2_north`` and its three balance buffers, against 435.6 ps), and
+one ``AOI221x1`` on it drives 14.1 fF of wire to a placement buffer, with a
+slew of 219.6 ps and 103.5 ps of cell and wire delay. The path to
+``d_chosen[129]`` has an ``AO31x2`` driving 20.7 fF (121.3 ps of slew, 48.4
+ps of wire). Both drivers are the largest of their cell, so only a buffer
+or a new placement shortens them.
+
+The route was started at -55.7 ps, beyond the 30 ps at which a route is
+normally started, because no stage before the ECO could be rerun within
+the working session and R12's routed extraction had read 1 ps worse than
+its global route while this one read 30 ps better (section 3).
+
+3. Detailed route
+=================
+
+The router converged in seven passes, in 1 h 24 min on 14 threads (17 h 15
+min of CPU time), at a peak of 46.8 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 32021.
+   [INFO DRT-0199]   Number of violations = 2864.
+   [INFO DRT-0199]   Number of violations = 1352.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Wire length is 1,132,805 um with 1,490,987 vias, against R12's 1,130,960
+um and 1,488,418.
+
+4. ECO
+======
+
+The threshold-voltage rounds on the routed extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0901] ECO round setup 1: setup -25.6 ps (TNS -226.8 ps), hold 3.1 ps
+   [INFO FLW-0918] ECO max swaps: 34 paths under 2 ps, 491 cells on them, 177 to swap, 313 without a next flavour, 1 held by the guard
+   [INFO FLW-0901] ECO round setup 2: setup -20.5 ps (TNS -49.0 ps), hold 3.1 ps
+   [INFO FLW-0901] ECO round setup 3: setup -18.3 ps (TNS -36.9 ps), hold 3.1 ps
+   [INFO FLW-0901] ECO round setup 4: setup -11.7 ps (TNS -30.3 ps), hold 3.1 ps
+   [INFO FLW-0918] ECO max swaps: 3 paths under 2 ps, 57 cells on them, 1 to swap, 55 without a next flavour, 1 held by the guard
+   [INFO FLW-0921] ECO clock leaf swaps: 3 paths under 2 ps, 1 leaves to swap, 5 refused
+   [INFO FLW-0901] ECO round skew 3: setup -11.6 ps (TNS -27.6 ps), hold 3.1 ps
+   [WARNING FLW-0916] ECO: setup -11.6 ps, hold 3.1 ps, 0 data pins over their slew limit, 9 clock pins over 64 ps, SLVT 16.72% after threshold-voltage swaps
+   eco: 218 threshold-voltage swaps in 8 rounds, margins missed
+
+Three endpoints are left, all in engine 0's decision stage:
+``d_chosen[129]`` (-11.6 ps), the lower state bit of slot 0, state 1, side
+1 (-11.1 ps) and ``d_chosen[128]`` (-6.9 ps). Every cell left on them is
+SLVT already.
+
+4.1 Routing repair, trial
+-------------------------
+
+``flow/eco_route.tcl`` (``RDOQ_ECO_ROUTE = 1``) was run by hand on a copy
+of the ECO's database, with its loading changed to that of ``eco.tcl``
+(the committed SDC read on the routed extraction), which reproduced the
+ECO's -11.6 ps before its repair. ``repair_timing`` then inserted 2 buffers
+and resized 77 cells, and read -19.8 ps on its own figures, since the nets
+it changes are timed on global-route estimates. The trial was stopped
+before its detailed route, and the committed script was left unchanged.
+
+5. Sign-off
+===========
+
+The sign-off run had not ended when this record was written.
+
+6. Open
+=======
+
+* Setup at SS misses by 11.6 ps on three endpoints of engine 0's decision
+  stage on the flow's extraction (``signoff/pending``, ``rdoq:slack``).
+* The clock-pin slew at TT stays pending as before (``rdoq:clocks``).
+* The hand-off views, the network report and the integration notes' clock
+  and network tables were not rebuilt on R14. They stand for R12's layout.
