@@ -17,18 +17,19 @@ The block's signal wires lie on M1 to M7, and its supply pins are its M7
 straps. M8 and M9 carry no shape of the block and are left to the top for
 its power grid. The top must not place wires on M7 or below over the block.
 
-The block has not yet signed off. Release 1.0 is commit ``e148bd0``. Its
-release run R13, ``make signoff`` from a clean clone with an empty build,
-rebuilt run R12's route and ECO to the figure ; its sign-off run had not ended when the release was recorded, so R13 has no verdict. R12, the same
-flow from an empty build, passes setup and hold at every corner in both
-modes in sign-off (worst setup +2.2 ps at SS, worst hold +3.7 ps at FF),
-and every other check but one: 6 register clock pins exceed 60 ps of slew
-at TT. No port path is among the misses. A first release run, R11 of
-commit ``de79633``, also left hold at SS 0.14 ps short on one scan input,
-which the ECO of ``db317bf`` closes. The tables below come from run R9e,
-the same global and detailed route with an earlier ECO; R12's port clock
-report and its network report on sign-off's extraction gave the same
-figures (``runs/route_r12.rst``).
+The block has not yet signed off. Its present layout is run R14, the flow
+of release 1.0 (commit ``e148bd0``) on the RTL of commit ``f492f73``, in
+which a port opens only after the logic behind it has left its reset
+(section 5). In sign-off R14 passes hold at every corner in both modes
+(worst +3.1 ps at FF), LVS, DRC, routing and IR drop, and misses setup at
+SS by 11.6 ps on three register paths inside engine 0, none of them a port
+path. Seven register clock pins exceed 60 ps of slew at TT, and one of them,
+``u_coef_in/bank_write_data[2]``, clocks a port register 87.4 ps after the
+mean arrival at SS, beyond the 50 ps bound. The tables below come from run
+R9e and from run R12, release 1.0's layout, whose port clock report and
+network report on sign-off's extraction gave R9e's figures
+(``runs/route_r12.rst``). They were not rebuilt on R14, so they describe
+the earlier layout.
 
 2. Pins
 =======

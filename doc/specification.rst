@@ -17,16 +17,16 @@ The block runs at 1.0 GHz on ASAP7. It is one flat level named ``rdoq`` with
 seven SRAM macros, and sits in a 5:1 strip between the forward transform on
 its south edge and the entropy coder on its north edge.
 
-This specification describes release 1.0 of the block, the design,
-constraints and flow of commit ``e148bd0``. Its release run R13, a whole
-``make signoff`` from a clean clone with an empty build, rebuilt the
-global route, the detailed route and the post-route ECO of run R12 to the
-figure ; its sign-off run had not ended when the release was recorded, since on that run's machine the flow took about twice R12's time (the run table in ``runs/`` and its release record).
-R12, the same flow from an empty build, passes every sign-off check but
-the clock-pin slew at TT, where six register clock pins exceed the limit,
-so the block is not signed off. A first release run, R11 of commit
-``de79633``, also left hold at SS 0.14 ps short on one scan input; the
-post-route ECO of commit ``db317bf`` closes that miss.
+This specification describes the block as built by run R14: the
+constraints and flow of release 1.0 (commit ``e148bd0``) on the RTL in
+which both levels of the reset tree clear the ports (commit ``f492f73``).
+R14 passes every sign-off check but two, so the block is not signed off.
+Setup at SS misses by 11.6 ps on three endpoints of engine 0's decision
+stage, and seven register clock pins exceed the clock slew limit at TT, one
+of them on a port register whose late clock also breaks the port-register
+skew. Release 1.0's own layout, R12, met setup with the same flow and
+missed only the clock slew, but its RTL could release a port a cycle early
+after a reset of one clock edge (section 4.2).
 
 The build parameter ``LANES`` sets the number of quantize lanes, 4 or 8, the
 two values that split a bank word evenly. It is set by the macro

@@ -65,6 +65,7 @@ its own extraction; its detailed route ran the router's first pass only.
    R12   final        4      +2.2 (21)   0.0         +3.7        0         0      20,761      route_r12.rst
    T1    route        4      -34.8 (22)  -0.72       +14.2       0         n/a    n/a         clock_split_t1.rst
    R13   release      4      +2.2 (23)   0.0         +3.7        0         0      n/a         release_1_0.rst
+   R14   final        4      -11.6 (24)  -0.028      +3.1        0         0      20,843      route_r14.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -135,6 +136,12 @@ and for registers over 60 um from their leaf buffer); not routed.
 commit ``e148bd0``. Its global route, router passes and ECO gave R12's
 figures exactly; the figures are the flow's extraction after the ECO. Its
 sign-off run had not ended when the record was written (see the record).
+
+(24) The flow of release 1.0 on the RTL of commit ``f492f73`` (ports
+cleared by both reset tree levels), ``make gds`` from an empty build in a
+clean clone, timed by the whole sign-off run: setup at SS in func mode on
+three endpoints of engine 0's decision stage, hold the worst over SS, TT
+and FF. Its global route read -55.7 ps.
 
 R9ef is R9e's final database timed by the whole sign-off run with its own
 extraction; hold is the worst over SS, TT and FF (+3.2 ps at FF), and the

@@ -8,7 +8,7 @@ module fourstate_tb;
   // Core cycles counted from time zero
   localparam integer RESET_CYCLES = 32;
   localparam integer ACTED_CYCLES = 24;
-  localparam integer OPEN_CYCLES  = 4;
+  localparam integer OPEN_CYCLES  = 5;
   localparam integer IDLE_CYCLES  = 32;
   localparam integer MAX_REPORTS  = 20;
 

@@ -9,50 +9,59 @@ quantize lanes, two rate engines around a permutation network, and seven SRAM
 macros, in a 5:1 strip between the forward transform (south) and the entropy
 coder (north).
 
-![Layout of run R13](doc/figures/layout.png)
+![Layout of run R14](doc/figures/layout.png)
 
-The picture shows the final database of R13, the release run of release
-1.0 (`flow/layout_picture.py`, which `make layout-picture` runs on the
-final database; R11's and R12's give the same file), each unit's cells
+The picture shows the final database of R14 (`flow/layout_picture.py`,
+which `make layout-picture` runs on the final database), each unit's cells
 in its colour and the SRAMs outlined: the coefficient banks on the south
 edge, the rate tables and the snapshot bank on the north, the engines beside
 their rate tables and the lanes and the network between them.
 
-**Release 1.0 (commit `e148bd0`) is not signed off.** It is the flow of
-commit `db317bf` (run R12), whose post-route ECO times port paths as
-sign-off does, with the clock split of trial T1 present but off. Its
-release run R13 (`runs/release_1_0.rst`), `make signoff` from a clean
-clone with an empty `build/`, started in the first minute of a working
-session, rebuilt R12's global route, detailed route (0 router violations
-after the same 7 passes) and ECO to the figure (setup +2.2 ps and hold +3.7 ps on the flow's extraction after the ECO, 148,211 cells, 49.63% utilization, the same layout picture). Its stages ran about twice as slowly as R12's, and its sign-off run, started at 08:06 UTC, had passed 10 checks (lock, size, placement, design, structure, crossings, equiv, bench, coverage, lvs) and had not ended when this was written, so **R13 has no verdict**. The
-verdict therefore rests on R12, the same flow from an empty build: every
-sign-off check passes, setup (+2.2 ps at SS) and hold (+3.7 ps at FF) in
-both modes among them, except **the clock-pin slew at TT**: 6 of 20,536
-register clock pins over 60 ps, worst 77.2 ps, pending after four
-attempts. R12's whole run read SIGNOFF FAIL only on a stale pending row
-(`runs/route_r12.rst`). The figures of the table come from R12 (commit
-`db317bf`) and R13 (commit `e148bd0`) as marked; timing and power rest on
-the SRAMs' typical-only views, derated by 10%, and are estimates. A first
-release run, R11 of commit `de79633`, also missed hold at SS by 0.14 ps on
-one scan input; the ECO of `db317bf` closes it.
+**The block is not signed off.** Its present layout is run R14
+(`runs/route_r14.rst`): the flow of release 1.0 (commit `e148bd0`) on the
+RTL of commit `f492f73`, in which `coef_ready`, `snap_ready` and the level
+output register are cleared by both levels of the reset tree, built by
+`make gds` from an empty build in a clean clone and judged by the whole
+`make signoff` at commit `6715398` (same flow inputs). The router converged
+(0 violations after 7 passes), and sign-off passes 26 checks, LVS, DRC,
+routing, IR, hold, equivalence, bench, coverage and mutants among them.
+It fails on **setup at SS: -11.6 ps on 3 of 42,252 endpoints** (TNS -27.6
+ps), all in engine 0's decision stage, where the post-route ECO ran out of
+threshold-voltage swaps, and the clock check stays open: **7 register clock
+pins over 60 ps at TT** (worst 94.7 ps at `u_coef_in/bank_write_data[2]`)
+and, from that register's late clock, **port-register skew over 50 ps**
+(87.4 ps at SS). Both stand in `signoff/pending`. The verdict of the
+recorded run read SIGNOFF FAIL because the slack row was added after it;
+with the row it is a pending item. The figures of the table come from R14
+unless another run is named; timing and power rest on the SRAMs'
+typical-only views, derated by 10%, and are estimates.
+
+Release 1.0 (`e148bd0`, runs R12 and R13) had met setup (+2.2 ps at SS)
+with the same flow and missed only the clock-pin slew (6 pins, 77.2 ps),
+but its RTL released the ready flops and the output register one cycle
+ahead of the logic behind them after a reset that one clock edge samples,
+so a level beat of a dropped TU could leave the block. Its layout is
+superseded. The hand-off views, the network report and the clock and
+network tables of the integration notes were built on R12 and were not
+rebuilt on R14.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | sign-off: WNS +2.2 ps at SS, TNS 0, both modes (R12); every setup item passes at SS (R11); flow extraction after the ECO: +2.2 ps, 0 failing endpoints, from -27.7 ps on 32 endpoints (R11 = R9f); R9e, with an earlier ECO: -4.3 ps | R12, R11 | met |
-| Hold | 0 ps at every corner | sign-off: -0.14 ps at SS on 1 of 42,248 endpoints (`scan_in[0]` to lane 1's `magnitude_1[0]` scan input), both modes; TT and FF pass (R11). After the ECO change of `db317bf`: +11.5 ps at SS, +11.1 ps at TT, +3.7 ps at FF, both modes (R12) | R12 | met |
-| Port registers | within the locked bound of the mean arrival | -22.7 to +29.3 ps at SS on the functional ports, -28.3 to +29.3 ps with scan; sign-off passes (29.3 ps against 50); R12 the same | R9e, R12 | met |
+| Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | sign-off: WNS -11.6 ps at SS in func mode on 3 of 42,252 endpoints (engine 0's decision stage), TNS -27.6 ps; shift mode +716 ps; TT +169.9 ps (R14). ECO on the flow's extraction -25.6 to -11.6 ps (218 swaps); global route -55.7 ps. Release 1.0's layout: +2.2 ps (R12) | R14 | open |
+| Hold | 0 ps at every corner | sign-off: +23.1 ps at SS, +13.6 ps at TT, +3.1 ps at FF, both modes (R14); R12 +3.7 ps at FF | R14 | met |
+| Port registers | within 50 ps of the mean clock arrival (sign-off's bound) | sign-off: 16 of 437 port registers over at SS and TT, 2 at FF, worst `u_coef_in/bank_write_data[2]` 87.4 ps late at SS, the register with the slowest clock pin (R14, under the pending clock row); R12 met (29.3 ps) | R14 | open |
 | Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | routed: 6 of 38 targets missed at SS, 3 at FF (R11 and R12, `make clock-arrival-report`); R9e: insertion 432.2 ps at SS, 268.3 ps at FF, engine 0 spread 78.7 ps, engine 1 60.2, lane 3 68.7, three coefficient-input-to-lane pairs up to 23.9 | R12, R11, R9e | open |
-| Clock-pin slew | 60 ps at TT | sign-off: 6 of 20,536 pins over, worst 77.2 ps at `u_coef_in/start_qp[0]`, 95 um from its leaf buffer (R11 and R12); 8 pins in R9e. Four attempts (R9's tree, C15, ECO leaf swaps, T1) in `signoff/pending` | R12 | open |
-| Slew, capacitance | Liberty's and the SDC's limits | sign-off: electrical 13 of 13 items pass (R11, R12); R9e: worst 314.5 ps against 320 at SS; every port buffered | R11, R12 | met |
-| Global route | no overflow on M2 to M7 | no overflow, M2 at 59.3% of its tracks | R9 | met |
-| Detailed route, DRC | routed, DRC clean | router: 0 violations after 7 passes (33,331, 2,751, 1,243, 8, 2, 2, 0), 1 h 4 min on 14 threads, peak 45.7 GB (R12); R13 the same passes in 2 h 9 min, peak 45.8 GB; sign-off: routing 6 of 6 and DRC 3 of 3 (R12) | R12, R13 | met |
-| LVS | clean | sign-off: 7 of 7 items (R11, R12); R9e: 0 shorts, 0 of 148,649 nets open (the kit has no LVS deck: metal and vias traced to the cells' pins) | R11, R12 | met |
-| Static IR drop | 1.5% per rail (block share of 3%) | sign-off: VSS 0.95% (6.64 mV), VDD 0.75% (5.25 mV), worst at `u_bank_b0` (R12 and R9e; estimate: SRAM powers as given) | R12 | met |
-| Workload power | estimate | 63.1 mW at TT on `test=workload` (sign-off, SRAMs on typical views); 63.09 mW in R12 | R9e, R12 | estimate |
-| Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists) | R11, R12 | met |
-| Equivalence, RTL match, structure, crossings | sign-off checks | pass on the final netlist | R11, R12 | met |
+| Clock-pin slew | 60 ps at TT | sign-off: 7 of 20,536 pins over, worst 94.7 ps at `u_coef_in/bank_write_data[2]` (R14); 6 pins, worst 77.2 ps, in R12 and R13. Four attempts (R9's tree, C15, ECO leaf swaps, T1) in `signoff/pending` | R14 | open |
+| Slew, capacitance | Liberty's and the SDC's limits | sign-off: electrical 13 of 13 items pass, worst data slew 319.9 ps against 320 at SS (R14); every port buffered | R14 | met |
+| Global route | no overflow on M2 to M7 | no overflow, 1,393,724 um (R14) | R14 | met |
+| Detailed route, DRC | routed, DRC clean | router: 0 violations after 7 passes (32,021, 2,864, 1,352, 30, 6, 6, 0), 1 h 24 min on 14 threads, peak 46.8 GB, 1,132,805 um of wire; sign-off: routing 6 of 6 and DRC 3 of 3 (R14) | R14 | met |
+| LVS | clean | sign-off: 7 of 7 items (R14) | R14 | met |
+| Static IR drop | 1.5% per rail (block share of 3%) | sign-off: VSS 0.95% (6.64 mV), VDD 0.75% (5.25 mV), worst at `u_bank_b0` (R14; estimate: SRAM powers as given) | R14 | met |
+| Workload power | estimate | 63.5 mW at TT on `test=workload` (sign-off, SRAMs on typical views, R14); 63.09 mW in R12 | R14 | estimate |
+| Gate-level simulation | bench passes on both netlists from every start | passes (synthesized and final netlists, 24 of 24 items) | R14 | met |
+| Equivalence, RTL match, structure, crossings | sign-off checks | pass on the final netlist | R14 | met |
 | 32x32 latency, 4 lanes | 288 cycles | 285 cycles | bench `test=workload` | met |
 | 32x32 interval, 4 lanes | 288 cycles | 258 cycles | bench `test=workload` | met |
 | 32x32 latency and interval, 8 lanes | 160 cycles | 158 and 130 cycles | `tests/lanes.sh 8` | met |
@@ -62,32 +71,40 @@ one scan input; the ECO of `db317bf` closes it.
 | Utilization | 46% at the floorplan (+-1) | 46.93% at the floorplan with the present RTL (S5a); 47.53% after placement (P8); 49.63% final, standard cells, taps and macros (R9e, R12) | S5a, P8, R12 | met |
 | Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
 | Region density | within 10 points of the block | `make regions`: west end 36.4%, east end 37.5% against the block's 43.4%; boundaries 697 to 1,546 nets of 3,295 (R13's placement, R12's the same); P6's placement read 31.0% against 42.2% | R13 | met |
-| Bench coverage | 90% of lines and branches | 100% of lines (784), 100% of branches (371) | sign-off on the present RTL and bench | met |
-| Sign-off | SIGNOFF PASS | R13 (release run): no verdict; 10 checks passed (lock, size, placement, design, structure, crossings, equiv, bench, coverage, lvs) at 08:24 UTC, the rest still running. R12: SIGNOFF FAIL on the stale pending row of slack, whose items all pass (36 of 36 once the row was removed); clocks (clock-pin slew at TT) open; 26 checks pass. R11: no verdict read; slack (hold at SS) and clocks open | R13, R12, R11 | open |
+| Bench coverage | 90% of lines and branches | 100% of lines (784), 100% of branches (371); mutants 29 of 30 and 20 of 20 caught | R14 sign-off | met |
+| Sign-off | SIGNOFF PASS | R14: SIGNOFF FAIL, 26 checks pass; failed: slack (setup -11.6 ps at SS, pending row added after the run); open: clocks (clock-pin slew and port-register skew). R12 (release 1.0's layout): only clocks open | R14 | open |
 
 ## Open items
 
-- Clock-pin slew at TT: 6 of 20,536 register clock pins over 60 ps (worst
-  77.2 ps at `u_coef_in/start_qp[0]`, 95 um from its leaf buffer; three
-  `u_out/lvl_data` registers share a leaf with the 25 fF clock pin of the
-  SRAM `u_rate1`). Four attempts: R9's rebuilt tree (137 pins to 8), C15's
-  leaf split at the tree stage (R10, 15 pins at global route, not routed),
-  leaf buffer threshold-voltage swaps in the ECO (R9f, R11, R12), and
-  trial T1 (`runs/clock_split_t1.rst`), leaf buffers of their own for the
-  SRAM clock pins and the far registers before global route: clock pins
-  over 64 ps at SS on global-route parasitics fell from 27 to 12, but
-  setup fell to -34.8 ps against R12's -26.8 at that stage, beyond the
-  30 ps at which a route is started, so it was not routed and the option
-  stays off (`RDOQ_CLOCK_SPLIT = 0`). A split made after routing, in the
-  ECO with an incremental detailed route, has not been tried. The item
-  stands in `signoff/pending`.
-- Clock tree targets: 6 of 38 missed at SS and 3 at FF (R11, R12), engine
-  0's spread the largest (78.7 ps in R9e).
-- Release run: on the machine of R13 the stages ran about twice as slowly
-  as on R12's (tree 27 min against 13, global route 49 against 25, router
-  2 h 9 min against 1 h 4 min), so the whole `make signoff` from an empty
-  build (about 3 h 45 min in R12) did not fit the part of a working
-  session in which a landing can be made. R13's sign-off run was cut off by the landing, so the release run of `e148bd0` still has to be completed, from a clean clone at a session's first minute on a machine of R12's speed, and its hand-off views and network report built.
+- Setup at SS on R14: -11.6 ps on three endpoints of engine 0's decision
+  stage (`d_chosen[129]`, `d_chosen[128]` and a state bit of slot 0).
+  The launching register's clock arrives 66 ps after the capturing one's,
+  and two drivers on the paths are the largest of their cells on 14 and
+  21 fF of wire. The ECO's threshold-voltage rounds took the routed
+  extraction from -25.6 to -11.6 ps and found no further swap, its clock
+  leaf step made one swap, and a trial of the routing repair
+  (`RDOQ_ECO_ROUTE = 1`) read -19.8 ps on its own figures and was not
+  routed (`runs/route_r14.rst`). A buffer placed into the routed database
+  with an incremental detailed route, or a new placement of the stage, is
+  the next step. The item stands in `signoff/pending`.
+- Clock-pin slew at TT: 7 of 20,536 register clock pins over 60 ps on R14
+  (worst 94.7 ps at `u_coef_in/bank_write_data[2]`), and from that
+  register the port-register skew (87.4 ps at SS). In R12 the worst pin
+  was `u_coef_in/start_qp[0]`, 95 um from its leaf buffer, and three
+  `u_out/lvl_data` registers shared a leaf with the 25 fF clock pin of
+  the SRAM `u_rate1`. Four attempts: R9's rebuilt tree (137 pins to 8),
+  C15's leaf split at the tree stage (R10, 15 pins at global route, not
+  routed), leaf buffer threshold-voltage swaps in the ECO (R9f, R11, R12,
+  R14), and trial T1 (`runs/clock_split_t1.rst`), leaf buffers of their
+  own for the SRAM clock pins and the far registers before global route,
+  which cost setup at global route and was not routed (`RDOQ_CLOCK_SPLIT
+  = 0`). A split made after routing, in the ECO with an incremental
+  detailed route, has not been tried. The item stands in
+  `signoff/pending`.
+- Hand-off: the views, the network report and the integration notes'
+  clock and network tables were built on R12, whose layout R14
+  supersedes, and have not been rebuilt on R14 (`make handoff`, about
+  30 minutes).
 - Repair buffers: the placer's timing-driven repairs keep about 10,000
   buffers on the wide select and operand trees (`u_out/advance_settle`
   reaches 8,625 pins). Placing without them opened setup at -1,842.8 ps
