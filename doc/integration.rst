@@ -28,8 +28,9 @@ path. Seven register clock pins exceed 60 ps of slew at TT, and one of them,
 mean arrival at SS, beyond the 50 ps bound. The tables below come from run
 R9e and from run R12, release 1.0's layout, whose port clock report and
 network report on sign-off's extraction gave R9e's figures
-(``runs/route_r12.rst``). They were not rebuilt on R14, so they describe
-the earlier layout.
+(``runs/route_r12.rst``), except the network table of section 9, which is
+R14's. The others were not rebuilt on R14, so they describe the earlier
+layout.
 
 2. Pins
 =======
@@ -232,33 +233,31 @@ extracted parasitics, and when a stage or a section of the figures is
 missing at either corner. ``make network-report-fails`` shows each of these
 failures.
 
-The table below is run R9e, timed with the extraction of R9e's sign-off
-run (``runs/handoff_r9e.rst``); run R12's report on its own sign-off
-extraction gave the same table (``runs/route_r12.rst``). Lengths are in
-um and slack in ps, the worse of each stage's input and output side.
+The table below is run R14, timed with the extraction of R14's sign-off
+run (``runs/route_r14.rst``). Lengths are in um and slack in ps, the worse
+of each stage's input and output side.
 
-.. table:: Network stages (runs R9e and R12)
+.. table:: Network stages (run R14)
 
    ===============  =========  =======  ========  ========  =======  ========  =======
    Stage            Registers  In (um)  Out (um)  Setup SS  Hold SS  Setup FF  Hold FF
    ===============  =========  =======  ========  ========  =======  ========  =======
-   lane 0 result    84         129.4    67.1      14.4      31.5     418.9     10.5
-   lane 1 result    84         52.1     94.8      15.8      39.4     414.4     9.7
-   lane 2 result    84         98.2     60.0      42.2      39.4     433.2     4.0
-   lane 3 result    84         96.3     122.1     21.1      28.1     399.2     10.1
-   thread buffer 0  1354       145.2    75.1      260.5     26.7     586.5     9.3
-   thread buffer 1  1354       143.9    59.0      248.0     26.7     587.0     9.3
-   thread buffer 2  1354       145.2    83.3      262.3     26.9     582.5     8.2
-   thread buffer 3  1354       143.9    67.5      249.3     14.5     587.0     8.2
+   lane 0 result    84         123.4    92.1      23.3      33.0     429.6     6.4
+   lane 1 result    84         77.6     64.1      6.7       28.7     387.1     10.7
+   lane 2 result    84         32.8     96.7      8.8       37.0     424.0     7.4
+   lane 3 result    84         133.2    102.0     13.0      24.3     431.7     4.8
+   thread buffer 0  1354       148.5    52.9      165.7     39.5     558.5     4.8
+   thread buffer 1  1354       147.0    38.6      193.6     37.7     568.9     13.5
+   thread buffer 2  1354       148.5    66.9      195.2     39.7     571.0     8.7
+   thread buffer 3  1354       147.0    43.0      193.2     26.8     569.5     9.0
    ===============  =========  =======  ========  ========  =======  ========  =======
 
 Every stage meets setup and hold at both corners. The worst stage is lane
-0's result register, with 14.4 ps of setup at SS on its input side, the
-path from the lane's own logic into ``result[69]``, which was not read one
-by one. The transport from the lane results to the thread buffers keeps at
-least 248 ps at SS over nets of up to 145.2 um. The 145.2 um
-net into thread buffers 0 and 2 is one buffered lane result bit that four
-slots of each buffer take.
+1's result register, with 6.7 ps of setup at SS, the path into
+``result[70]``, which was not read one by one. The transport from the lane
+results to the thread buffers keeps at least 165 ps at SS over nets of up
+to 148.5 um. In R12's layout the worst stage had 14.4 ps
+(``runs/route_r12.rst``).
 
 10. Hand-off views
 ==================

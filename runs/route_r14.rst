@@ -166,11 +166,45 @@ Coverage is 100% of 784 lines and 371 branches, and mutants 29 of 30 and
 20 of 20 caught. ``runs/signoff.csv`` holds the figures recorded by this
 run.
 
+5.1 Project scripts
+-------------------
+
+``make signoff`` then ran the project's scripts on the same database. The
+scan shift passed (16 chains, 0 mismatches). The four-state check failed
+on the final netlist because it still expected the ports open four cycles
+after reset, where they now open at five:
+
+.. code-block:: text
+
+   FOURSTATE FAIL cycle 36: coef_ready is not high after reset
+   FOURSTATE FAIL cycle 36: snap_ready is not high after reset
+   FOURSTATE samples 40, ports open 5 cycles after reset
+
+With the expectation moved to five cycles (commit ``1cbbaa4``) it passed on
+the same netlist, and the SLVT share, which ``make`` had skipped after
+that failure, was run by hand:
+
+.. code-block:: text
+
+   FOURSTATE PASS on .../6_final.v
+   PASS slvt share 17.45% against a limit of 35%
+   Tree targets at SS: 4 of 38 missed.
+   Tree targets at FF: 4 of 38 missed.
+   utilization  49.79% (standard cells, taps and macros)
+
+The final database holds 149,375 standard cells. The clock arrival report
+gives an insertion of 450.1 ps at SS and 270.4 ps at FF, and misses the
+spread of engine 0 (105.3 ps), ``u_coef_in`` (98.5 ps) and ``u_network``
+(81.4 ps) at SS. The network report, on sign-off's extraction, meets every
+stage (worst setup 6.7 ps at SS into lane 1's result register, worst hold
+4.8 ps at FF, longest net 148.5 um). ``make`` ended with status 2, from the
+sign-off verdict and the four-state failure.
+
 6. Open
 =======
 
 * Setup at SS misses by 11.6 ps on three endpoints of engine 0's decision
   stage on the flow's extraction (``signoff/pending``, ``rdoq:slack``).
 * The clock-pin slew at TT stays pending as before (``rdoq:clocks``).
-* The hand-off views, the network report and the integration notes' clock
-  and network tables were not rebuilt on R14. They stand for R12's layout.
+* The hand-off views and the integration notes' clock tables were not
+  rebuilt on R14. They stand for R12's layout.

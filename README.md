@@ -41,9 +41,9 @@ with the same flow and missed only the clock-pin slew (6 pins, 77.2 ps),
 but its RTL released the ready flops and the output register one cycle
 ahead of the logic behind them after a reset that one clock edge samples,
 so a level beat of a dropped TU could leave the block. Its layout is
-superseded. The hand-off views, the network report and the clock and
-network tables of the integration notes were built on R12 and were not
-rebuilt on R14.
+superseded. The hand-off views and the clock tables of the integration
+notes were built on R12 and were not rebuilt on R14. The network report
+and its table in the integration notes are R14's.
 
 ## Targets
 
@@ -52,7 +52,7 @@ rebuilt on R14.
 | Setup | 0 ps at SS, 5% OCV, 30 ps uncertainty, 1.0 GHz | sign-off: WNS -11.6 ps at SS in func mode on 3 of 42,252 endpoints (engine 0's decision stage), TNS -27.6 ps; shift mode +716 ps; TT +169.9 ps (R14). ECO on the flow's extraction -25.6 to -11.6 ps (218 swaps); global route -55.7 ps. Release 1.0's layout: +2.2 ps (R12) | R14 | open |
 | Hold | 0 ps at every corner | sign-off: +23.1 ps at SS, +13.6 ps at TT, +3.1 ps at FF, both modes (R14); R12 +3.7 ps at FF | R14 | met |
 | Port registers | within 50 ps of the mean clock arrival (sign-off's bound) | sign-off: 16 of 437 port registers over at SS and TT, 2 at FF, worst `u_coef_in/bank_write_data[2]` 87.4 ps late at SS, the register with the slowest clock pin (R14, under the pending clock row); R12 met (29.3 ps) | R14 | open |
-| Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | routed: 6 of 38 targets missed at SS, 3 at FF (R11 and R12, `make clock-arrival-report`); R9e: insertion 432.2 ps at SS, 268.3 ps at FF, engine 0 spread 78.7 ps, engine 1 60.2, lane 3 68.7, three coefficient-input-to-lane pairs up to 23.9 | R12, R11, R9e | open |
+| Clock tree | insertion 500 ps, spread in a unit 60 ps, skew between units 20 ps at SS (specification, section 4.1) | routed: 4 of 38 targets missed at SS and at FF; insertion 450.1 ps at SS, 270.4 ps at FF; spread of engine 0 105.3 ps, `u_coef_in` 98.5, `u_network` 81.4 at SS; `u_coef_in` to lane 3 -22.9 ps (R14, `make clock-arrival-report`); R12: 6 of 38 at SS | R14 | open |
 | Clock-pin slew | 60 ps at TT | sign-off: 7 of 20,536 pins over, worst 94.7 ps at `u_coef_in/bank_write_data[2]` (R14); 6 pins, worst 77.2 ps, in R12 and R13. Four attempts (R9's tree, C15, ECO leaf swaps, T1) in `signoff/pending` | R14 | open |
 | Slew, capacitance | Liberty's and the SDC's limits | sign-off: electrical 13 of 13 items pass, worst data slew 319.9 ps against 320 at SS (R14); every port buffered | R14 | met |
 | Global route | no overflow on M2 to M7 | no overflow, 1,393,724 um (R14) | R14 | met |
@@ -65,10 +65,10 @@ rebuilt on R14.
 | 32x32 latency, 4 lanes | 288 cycles | 285 cycles | bench `test=workload` | met |
 | 32x32 interval, 4 lanes | 288 cycles | 258 cycles | bench `test=workload` | met |
 | 32x32 latency and interval, 8 lanes | 160 cycles | 158 and 130 cycles | `tests/lanes.sh 8` | met |
-| SLVT share | 35% of cells | 17.53% of the final cells (`make slvt-share`; 17.54% in R11) | R12 | met |
-| Scan | 16 chains shift on the final netlist | 16 chains, 0 mismatches (`make scan-shift`); four-state outputs after reset pass (`make fourstate`) | R11, R12 | met |
-| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis of the frozen RTL; 137,433 with the present RTL and AO221 and AO32 kept out (S5a), 153,243 at global route (R9); 148,211 cells of the three threshold flavours in the final database (R9e, R12) | S4, S5a, R9, R12 | met |
-| Utilization | 46% at the floorplan (+-1) | 46.93% at the floorplan with the present RTL (S5a); 47.53% after placement (P8); 49.63% final, standard cells, taps and macros (R9e, R12) | S5a, P8, R12 | met |
+| SLVT share | 35% of cells | 17.45% of the final cells (`make slvt-share`, R14) | R14 | met |
+| Scan | 16 chains shift on the final netlist | 16 chains, 0 mismatches (`make scan-shift`); four-state outputs known after reset, ports open 5 cycles after it (`make fourstate`) | R14 | met |
+| Cells | 132,690 at synthesis (specification, section 3.7); first estimate about 52,000 | 132,690 at synthesis of the frozen RTL; 136,404 with the present RTL (R14); 149,375 standard cells in the final database (R14; 148,211 in R12) | S4, R14 | met |
+| Utilization | 46% at the floorplan (+-1) | 46.93% at the floorplan (S5a); 49.79% final, standard cells, taps and macros (R14; 49.63% in R12) | S5a, R14 | met |
 | Outline | 5:1 strip, fixed at RTL freeze | die 516.024 x 104.760 um (54,058.7 um2), core 513.864 x 102.600 um | S4 | fixed |
 | Region density | within 10 points of the block | `make regions`: west end 36.4%, east end 37.5% against the block's 43.4%; boundaries 697 to 1,546 nets of 3,295 (R13's placement, R12's the same); P6's placement read 31.0% against 42.2% | R13 | met |
 | Bench coverage | 90% of lines and branches | 100% of lines (784), 100% of branches (371); mutants 29 of 30 and 20 of 20 caught | R14 sign-off | met |
@@ -101,8 +101,8 @@ rebuilt on R14.
   = 0`). A split made after routing, in the ECO with an incremental
   detailed route, has not been tried. The item stands in
   `signoff/pending`.
-- Hand-off: the views, the network report and the integration notes'
-  clock and network tables were built on R12, whose layout R14
+- Hand-off: the views and the integration notes'
+  clock tables were built on R12, whose layout R14
   supersedes, and have not been rebuilt on R14 (`make handoff`, about
   30 minutes).
 - Repair buffers: the placer's timing-driven repairs keep about 10,000
@@ -134,8 +134,10 @@ its checks (unconstrained endpoints, unmatched constraints, macro legality,
 supplies, the floorplan and scan targets) and `signoff run --early` on the
 placed database. Each part writes a log in `build/ci/`, and a table of the
 parts ends the command, which fails if any part failed. In a clean clone
-of commit `e148bd0` with an empty HOME, on a machine busy with the release
-run's ECO, `.ci/run` took 36 minutes (2,147 s). In a clean clone
+of commit `1a4e0f1` with an empty HOME, on a machine busy with R14's
+sign-off run, `.ci/run` passed in 17 minutes (1,029 s; mutants 807 s).
+In a clean clone of commit `e148bd0`, busy with a release run's ECO, it
+took 36 minutes (2,147 s). In a clean clone
 of commit `feb3c3c` with an empty HOME on an otherwise idle machine,
 `.ci/run` took 18 minutes (including its package installs), set by the
 flow part (flow 17.5 minutes, mutants 13.4, coverage and bench 7.1 each,
