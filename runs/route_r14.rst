@@ -140,7 +140,9 @@ UTC. It ended:
 
 The slack check failed outright because the run's checkout had no pending
 row for it. The row (``rdoq:slack``) was written after the run from these
-figures. The clock row was written for R12's six pins and covered the new
+figures. ``signoff run --only slack`` with the row, in its own ``--out``,
+then read ``OPEN  slack`` with the same figures (setup -11.634 ps, hold
++3.14 ps) and SIGNOFF PARTIAL. The clock row was written for R12's six pins and covered the new
 items as well. Its text now gives R14's figures. An earlier start of the
 run, at commit ``cad7854``, failed the design check on a thirteenth bench
 run (sign-off allows twelve), so the one-edge reset cases were moved into

@@ -31,8 +31,9 @@ threshold-voltage swaps, and the clock check stays open: **7 register clock
 pins over 60 ps at TT** (worst 94.7 ps at `u_coef_in/bank_write_data[2]`)
 and, from that register's late clock, **port-register skew over 50 ps**
 (87.4 ps at SS). Both stand in `signoff/pending`. The recorded run read
-SIGNOFF FAIL: the slack row was written after it, from its figures, and no
-sign-off run has been made with the row in place. The figures of the table come from R14
+SIGNOFF FAIL: the slack row was written after it, from its figures.
+`signoff run --only slack` on the same database with the row in place then
+read OPEN with the same -11.6 ps. The figures of the table come from R14
 unless another run is named; timing and power rest on the SRAMs'
 typical-only views, derated by 10%, and are estimates.
 
