@@ -226,6 +226,15 @@ export RDOQ_ECO_ROUTE        = 0
 export RDOQ_ECO_CLOCK_SLEW   = 64
 
 # ----------------------------------------------------------------------------
+# ECO fix
+# ----------------------------------------------------------------------------
+
+# The clock-leaf and setup-driver ECO (eco_fix.tcl) names its edits in the
+# script, for one layout (runs/route_r15.rst), and stops where a name or a
+# net no longer matches. Its router runs on ROUTE_CORES threads.
+export RDOQ_ECO_FIX_LAYOUT = R15
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 

@@ -12,12 +12,10 @@ if {!$::env(RDOQ_ECO_ROUTE)} {
 
 utl::set_metrics_stage "eco_route__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_1_grt.sdc
+source $::env(RDOQ_FLOW_DIR)/eco_common.tcl
+eco_load 5_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RDOQ_FLOW_DIR)/repair_cells.tcl
-set_propagated_clock [all_clocks]
-
-source $::env(RDOQ_FLOW_DIR)/eco_common.tcl
 set block [ord::get_db_block]
 set setup_margin $::env(RDOQ_ECO_SETUP_MARGIN)
 set hold_margin  $::env(RDOQ_ECO_HOLD_MARGIN)
@@ -46,6 +44,8 @@ proc eco_snapshot {block} {
 
 # Global-route estimates for any net the repair creates or changes; the
 # extraction is read again over them on every existing net
+eco_read_spef $spef
+eco_read_sdc
 estimate_parasitics -global_routing
 eco_read_spef $spef
 lassign [eco_report "before the routing repair"] setup hold
