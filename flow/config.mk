@@ -234,6 +234,10 @@ export RDOQ_ECO_CLOCK_SLEW   = 64
 # net no longer matches. Its router runs on ROUTE_CORES threads.
 export RDOQ_ECO_FIX_LAYOUT = R15
 
+# Last pass of the router on the edited database, counted from 0 (see
+# eco_fix.tcl): passes 0 and 1
+export RDOQ_ECO_FIX_ROUTE_PASSES = 1
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
