@@ -229,13 +229,10 @@ export RDOQ_ECO_CLOCK_SLEW   = 64
 # ECO fix
 # ----------------------------------------------------------------------------
 
-# The clock-leaf and setup-driver ECO (eco_fix.tcl) names its edits in the
-# script, for one layout (runs/route_r15.rst), and stops where a name or a
-# net no longer matches. Its router runs on ROUTE_CORES threads.
-export RDOQ_ECO_FIX_LAYOUT = R15
-
-# Last pass of the router on the edited database, counted from 0 (see
-# eco_fix.tcl): passes 0 and 1
+# The clock-leaf and setup-driver ECO (eco_fix.tcl) is a trial outside the
+# build (make eco-fix-trial), whose edits are named for run R14's database
+# (runs/route_r15.rst). Its router runs on ROUTE_CORES threads, and its
+# last pass is counted from 0: passes 0 and 1.
 export RDOQ_ECO_FIX_ROUTE_PASSES = 1
 
 # ----------------------------------------------------------------------------

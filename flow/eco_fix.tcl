@@ -2,12 +2,12 @@
 # eco_fix.tcl : clock-leaf and setup-driver ECO on the routed database
 # ============================================================================
 #
-# Runs after the threshold-voltage ECO (eco.sh) on its database, 5_4_eco.odb,
-# and writes 5_route.odb, which the final stage reads. Its edits are named
-# for one layout, run R15 (runs/route_r15.rst): each names the cell or pin
-# that it changes and the net that cell or pin must be on before it, and the
-# stage stops if any of them is not so, since on another layout the same
-# names would mean other cells.
+# A trial outside the build (make eco-fix-trial, runs/route_r15.rst): it
+# reads the threshold-voltage ECO's database (ECO_FIX_DB, 5_route.odb) and
+# writes ECO_FIX_OUT.odb, which no stage reads. Its edits are named for run
+# R14's database: each names the cell or pin that it changes and the net
+# that cell or pin must be on before it, and the script stops if any of them
+# is not so, since on another layout the same names would mean other cells.
 #
 #   clock  move a clock pin from one leaf net of a tree to another leaf of
 #          the same tree (same gate or tap above it), or hang a leaf buffer
@@ -24,7 +24,7 @@
 utl::set_metrics_stage "eco_fix__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(RDOQ_FLOW_DIR)/eco_common.tcl
-eco_load 5_4_eco.odb
+eco_load $::env(ECO_FIX_DB)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RDOQ_FLOW_DIR)/repair_cells.tcl
 set block [ord::get_db_block]
@@ -488,13 +488,13 @@ if {[info exists ::env(ECO_FIX_PROBE)] && $::env(ECO_FIX_PROBE)} {
 # Detailed route of the edited nets
 # ----------------------------------------------------------------------------
 
-# The router runs its first two passes only (0 and 1). On R14's database read back, its own
-# checker keeps markers that no pass reduces (1,809 M1 and M2 spacing
-# markers after the second pass, where the same layout passed sign-off's
-# routing and DRC checks), and its third pass stopped with DRT-1231 on the
-# scan enable pin of a register that no edit touched. The markers the router
-# leaves are counted and written to its report; sign-off's routing, DRC and
-# LVS checks judge the result.
+# The router runs its first two passes only (0 and 1). On R14's database
+# read back, its own checker keeps markers that no pass reduces (1,809 M1
+# and M2 spacing markers, where the same layout passed sign-off's routing
+# and DRC checks), and its third pass stopped with DRT-1231 on the scan
+# enable pin of a register that no edit touched. The markers it leaves are
+# counted and written to its report; in trial R15 six of them were on
+# edited nets, a short among them (runs/route_r15.rst, section 4).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_fix_drc.rpt \
   -droute_end_iter $::env(RDOQ_ECO_FIX_ROUTE_PASSES) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_fix_antennas.log
@@ -519,5 +519,5 @@ if {[llength $unrouted] > 0} {
   utl::error FLW 956 "ECO fix: [llength $unrouted] nets without wires, [lrange $unrouted 0 4] ..."
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_FIX_OUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_FIX_OUT).sdc
