@@ -66,6 +66,7 @@ its own extraction; its detailed route ran the router's first pass only.
    T1    route        4      -34.8 (22)  -0.72       +14.2       0         n/a    n/a         clock_split_t1.rst
    R13   release      4      +2.2 (23)   0.0         +3.7        0         0      n/a         release_1_0.rst
    R14   final        4      -11.6 (24)  -0.028      +3.1        0         0      20,843      route_r14.rst
+   R15   eco          4      +2.9 (25)   0.0         +3.1        0         (25)   n/a         route_r15.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -142,6 +143,12 @@ cleared by both reset tree levels), ``make gds`` from an empty build in a
 clean clone, timed by the whole sign-off run: setup at SS in func mode on
 three endpoints of engine 0's decision stage, hold the worst over SS, TT
 and FF. Its global route read -55.7 ps.
+
+(25) R14's database through the clock-leaf and setup-driver ECO
+(``make eco-fix``), timed on the flow's extraction of its result; its
+router ran two passes and its own checker left 1,819 markers, six of them
+on edited nets, one a short (see the record). Final stage and sign-off not
+run; no layout of the block.
 
 R9ef is R9e's final database timed by the whole sign-off run with its own
 extraction; hold is the worst over SS, TT and FF (+3.2 ps at FF), and the

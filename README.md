@@ -17,34 +17,35 @@ in its colour and the SRAMs outlined: the coefficient banks on the south
 edge, the rate tables and the snapshot bank on the north, the engines beside
 their rate tables and the lanes and the network between them.
 
-**The block is not signed off.** Its present layout is run R14
-(`runs/route_r14.rst`): the flow of release 1.0 (commit `e148bd0`) on the
-RTL of commit `f492f73`, in which `coef_ready`, `snap_ready` and the level
-output register are cleared by both levels of the reset tree, built by
-`make gds` from an empty build in a clean clone and judged by the whole
-`make signoff` at commit `6715398` (same flow inputs). The router converged
-(0 violations after 7 passes), and sign-off passes 26 checks, LVS, DRC,
-routing, IR, hold, equivalence, bench, coverage and mutants among them.
-It fails on **setup at SS: -11.6 ps on 3 of 42,252 endpoints** (TNS -27.6
-ps), all in engine 0's decision stage, where the post-route ECO ran out of
-threshold-voltage swaps, and the clock check stays open: **7 register clock
-pins over 60 ps at TT** (worst 94.7 ps at `u_coef_in/bank_write_data[2]`)
-and, from that register's late clock, **port-register skew over 50 ps**
-(87.4 ps at SS). Both stand in `signoff/pending`. The recorded run read
-SIGNOFF FAIL: the slack row was written after it, from its figures.
-`signoff run --only slack` on the same database with the row in place then
-read OPEN with the same -11.6 ps. The figures of the table come from R14
-unless another run is named; timing and power rest on the SRAMs'
-typical-only views, derated by 10%, and are estimates.
+**The block is not signed off.** The latest sign-off is that of run R14
+(`runs/route_r14.rst`): the RTL of commit `f492f73`, in which `coef_ready`,
+`snap_ready` and the level output register are cleared by both levels of
+the reset tree, laid out by `make gds` from an empty build in a clean clone
+and judged by the whole `make signoff` at commit `6715398`. Sign-off passes
+26 checks, LVS, DRC, routing, IR, hold, equivalence, bench, coverage and
+mutants among them, and fails on **setup at SS: -11.6 ps on 3 of 42,252
+endpoints** in engine 0's decision stage; the clock check stays open on
+**7 register clock pins over 60 ps at TT** (worst 94.7 ps at
+`u_coef_in/bank_write_data[2]`) and **port-register skew over 50 ps**
+(87.4 ps at SS). Both stand in `signoff/pending`.
 
-Release 1.0 (`e148bd0`, runs R12 and R13) had met setup (+2.2 ps at SS)
-with the same flow and missed only the clock-pin slew (6 pins, 77.2 ps),
-but its RTL released the ready flops and the output register one cycle
-ahead of the logic behind them after a reset that one clock edge samples,
-so a level beat of a dropped TU could leave the block. Its layout is
-superseded. The hand-off views and the clock tables of the integration
-notes were built on R12 and were not rebuilt on R14. The network report
-and its table in the integration notes are R14's.
+A clock-leaf and setup-driver ECO on R14's database, `flow/eco_fix.tcl`,
+stands in the tree as a trial outside the build and CI (`make
+eco-fix-trial`; its run R15 was made at commit `35b2df5`, where the script
+was a flow stage; `runs/route_r15.rst`). It hangs a write-clock leaf of
+`u_coef_in` on a nearer branch and moves two far registers onto it, moves
+four `u_out` registers off the leaf of an SRAM clock pin, takes 17 hold
+buffers out of input paths whose capture clock now comes earlier, and adds
+four buffers. Its run R15 reads, on the flow's extraction of its routed
+result, setup +2.9 ps at SS (no endpoint negative) and hold +3.1 ps at FF,
+but its router left one M2 short and five via spacing markers on edited
+nets after two passes, and its third pass stops with DRT-1231 on a pin that
+no edit touched, so R15 is not a layout of the block. The figures of the
+table come from R14 unless another run is named; timing and power rest on
+the SRAMs' typical-only views, derated by 10%, and are estimates. The
+hand-off views and the clock tables of the integration notes were built on
+R12, release 1.0's layout, whose RTL released the ports a cycle early after
+a reset that one clock edge samples; they were not rebuilt on R14 or R15.
 
 ## Targets
 
@@ -77,35 +78,50 @@ and its table in the integration notes are R14's.
 
 ## Open items
 
-- Setup at SS on R14: -11.6 ps on three endpoints of engine 0's decision
-  stage (`d_chosen[129]`, `d_chosen[128]` and a state bit of slot 0).
-  The launching register's clock arrives 66 ps after the capturing one's,
-  and two drivers on the paths are the largest of their cells on 14 and
-  21 fF of wire. The ECO's threshold-voltage rounds took the routed
-  extraction from -25.6 to -11.6 ps and found no further swap, its clock
-  leaf step made one swap, and a trial of the routing repair
-  (`RDOQ_ECO_ROUTE = 1`) read -19.8 ps on its own figures and was not
-  routed (`runs/route_r14.rst`). A buffer placed into the routed database
-  with an incremental detailed route, or a new placement of the stage, is
-  the next step. The item stands in `signoff/pending`.
-- Clock-pin slew at TT: 7 of 20,536 register clock pins over 60 ps on R14
-  (worst 94.7 ps at `u_coef_in/bank_write_data[2]`), and from that
-  register the port-register skew (87.4 ps at SS). In R12 the worst pin
-  was `u_coef_in/start_qp[0]`, 95 um from its leaf buffer, and three
-  `u_out/lvl_data` registers shared a leaf with the 25 fF clock pin of
-  the SRAM `u_rate1`. Four attempts: R9's rebuilt tree (137 pins to 8),
-  C15's leaf split at the tree stage (R10, 15 pins at global route, not
-  routed), leaf buffer threshold-voltage swaps in the ECO (R9f, R11, R12,
-  R14), and trial T1 (`runs/clock_split_t1.rst`), leaf buffers of their
-  own for the SRAM clock pins and the far registers before global route,
-  which cost setup at global route and was not routed (`RDOQ_CLOCK_SPLIT
-  = 0`). A split made after routing, in the ECO with an incremental
-  detailed route, has not been tried. The item stands in
-  `signoff/pending`.
-- Hand-off: the views and the integration notes'
-  clock tables were built on R12, whose layout R14
-  supersedes, and have not been rebuilt on R14 (`make handoff`, about
-  30 minutes).
+- Setup at SS: -11.6 ps on three endpoints of engine 0's decision stage
+  in R14's sign-off. The causes are three drivers that are the largest of
+  their cells on 14 to 21 fF of wire (`_36694_`, `_56360_`, `_37148_`,
+  the last hidden behind the first at -5.3 ps). The ECO's
+  threshold-voltage rounds took the routed extraction from -25.6 to -11.6
+  ps, its clock leaf step made one swap, and a trial of the routing repair
+  read -19.8 ps on its own figures (`runs/route_r14.rst`). The fourth
+  attempt, the buffers of `flow/eco_fix.tcl`, read +11.3, +16.2 and +34.4
+  ps on the three endpoints before its detailed route (worst +3.1 ps, on
+  endpoints that R14 already had at 3.1 ps); routed in trial R15 and
+  extracted by the flow, the result reads +2.9 ps of setup at its worst
+  endpoint (TNS 0) and +3.1 ps of hold, but R15 is no layout (below). The
+  item stands in `signoff/pending`.
+- Clock-pin slew at TT and port-register skew: 7 of 20,536 register clock
+  pins over 60 ps and 16 of 437 port registers over 50 ps in R14's
+  sign-off. All sixteen port registers and two of the pins hang on two
+  leaves of `u_coef_in`'s write clock that one branch buffer drives over
+  54 um of wire each way (45 to 87 ps late at SS, the two far registers 95
+  um from their leaf); the other five pins share a leaf with the 25 fF
+  clock pin of the SRAM `u_rate1`. Four attempts before R15: R9's rebuilt
+  tree (137 pins to 8), C15's leaf split at the tree stage, leaf buffer
+  threshold-voltage swaps in the ECO, and trial T1
+  (`runs/clock_split_t1.rst`). `flow/eco_fix.tcl` moves the leaf and the
+  registers (estimated arrivals at SS 462 to 470 ps against a mean of 450
+  ps, before its detailed route). On the flow's extraction of trial R15's
+  routed result, the port-register skew is 47.9 ps at SS (`start_qp` at
+  498.0 ps, 28 ps later than estimated) and no clock pin is over 60 ps at
+  TT (worst 59.3 ps), but R15 is no layout (below) and sign-off has not
+  judged it. The item stands in `signoff/pending`.
+- Detailed route of the ECO: on R14's database read back, the router keeps
+  1,809 M1 and M2 spacing markers that none of its passes reduces, and its
+  third pass stops with DRT-1231 on the scan enable pin of a register that
+  no edit touched. The router's own checker reads markers of such kinds on
+  R14's database before any edit (781 on the west half of the die), where
+  sign-off passed R14's routing and DRC checks. After two passes trial R15
+  still has one M2 short (`clknet_4_4__leaf_u_coef_in/write_clk` against a
+  `u_network` net), four via spacing markers on the trimmed input nets and
+  one on the branch net of the write clock, so more passes are needed on
+  the edited nets and the third pass must not stop: routing those nets
+  again in a database written through DEF, as sign-off reads it, is the
+  next step. R15 has no final database, GDS or sign-off.
+- Hand-off: the views and the integration notes' clock tables were built
+  on R12 and have not been rebuilt on R14 or R15 (`make handoff`, about 30
+  minutes, after `make gds`).
 - Repair buffers: the placer's timing-driven repairs keep about 10,000
   buffers on the wide select and operand trees (`u_out/advance_settle`
   reaches 8,625 pins). Placing without them opened setup at -1,842.8 ps
@@ -135,8 +151,9 @@ its checks (unconstrained endpoints, unmatched constraints, macro legality,
 supplies, the floorplan and scan targets) and `signoff run --early` on the
 placed database. Each part writes a log in `build/ci/`, and a table of the
 parts ends the command, which fails if any part failed. In a clean clone
-of commit `1a4e0f1` with an empty HOME, on a machine busy with R14's
-sign-off run, `.ci/run` passed in 17 minutes (1,029 s; mutants 807 s).
+of commit `35b2df5` with an empty HOME, on a machine busy with trial
+R15's run, `.ci/run` passed in 18 minutes (1,095 s; flow 1,095 s, mutants
+808 s).
 In a clean clone of commit `e148bd0`, busy with a release run's ECO, it
 took 36 minutes (2,147 s). In a clean clone
 of commit `feb3c3c` with an empty HOME on an otherwise idle machine,
@@ -151,6 +168,7 @@ flow part (flow 17.5 minutes, mutants 13.4, coverage and bench 7.1 each,
 | `make bench`, `make lanes8` | The bench at 4 lanes, and at 8 lanes |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each saved in `build/flow` and redone when its inputs change |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | Clock tree, global and detailed route, post-route timing ECO (threshold-voltage swaps; routing repair with `RDOQ_ECO_ROUTE=1`), final database and GDS (`make flow` runs all) |
+| `make eco-fix-trial` | Trial outside the build: the clock-leaf and setup-driver ECO of `flow/eco_fix.tcl` (edits named for R14's database) with two router passes, written to `5_6_eco_fix.odb` and extracted; no stage reads it |
 | `make signoff` | The whole `signoff run signoff/rdoq.toml`, both modes at every corner, on the routed database, then `make final-checks` and the four reports (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make feed-points`, `make layout-picture` | Feed points of the drop analysis (`signoff/rdoq.sources.toml`), and the layout picture from the final database |
 | `make check-floorplan`, `make regions` | Floorplan targets, region density and boundary wires |
