@@ -229,11 +229,14 @@ export RDOQ_ECO_CLOCK_SLEW   = 64
 # ECO fix
 # ----------------------------------------------------------------------------
 
-# The clock-leaf and setup-driver ECO (eco_fix.tcl) is a trial outside the
-# build (make eco-fix-trial), whose edits are named for run R14's database
-# (runs/route_r15.rst). Its router runs on ROUTE_CORES threads, and its
-# last pass is counted from 0: passes 0 and 1.
-export RDOQ_ECO_FIX_ROUTE_PASSES = 1
+# The clock-leaf and setup-driver ECO (eco_fix.tcl), whose edits are named
+# for run R14's database (runs/route_r15.rst), is routed again as a whole
+# from its global-route guides (eco_fix_route.tcl), with the settings of
+# the section Detailed routing on ROUTE_CORES threads, and then gets the
+# threshold-voltage rounds of the section ECO. Setup (SS) and hold (FF)
+# slack in ps that its hold-buffer trimming keeps, on its estimate:
+export RDOQ_ECO_FIX_TRIM_SETUP = 25
+export RDOQ_ECO_FIX_TRIM_HOLD  = 10
 
 # ----------------------------------------------------------------------------
 # Final

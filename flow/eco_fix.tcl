@@ -2,12 +2,12 @@
 # eco_fix.tcl : clock-leaf and setup-driver ECO on the routed database
 # ============================================================================
 #
-# A trial outside the build (make eco-fix-trial, runs/route_r15.rst): it
-# reads the threshold-voltage ECO's database (ECO_FIX_DB, 5_route.odb) and
-# writes ECO_FIX_OUT.odb, which no stage reads. Its edits are named for run
-# R14's database: each names the cell or pin that it changes and the net
-# that cell or pin must be on before it, and the script stops if any of them
-# is not so, since on another layout the same names would mean other cells.
+# The eco-fix stage runs it on the threshold-voltage ECO's database
+# (ECO_FIX_DB, 5_4_eco.odb) and writes ECO_FIX_OUT.odb, which
+# eco_fix_route.tcl routes. Its edits are named for run R14's database:
+# each names the cell or pin that it changes and the net that cell or pin
+# must be on before it, and the script stops if any of them is not so,
+# since on another layout the same names would mean other cells.
 #
 #   clock  move a clock pin from one leaf net of a tree to another leaf of
 #          the same tree (same gate or tap above it), or hang a leaf buffer
@@ -16,8 +16,8 @@
 #   buffer put a buffer on a data net beside its driver, driving the loads
 #          named, where the driver is the largest of its cell on a long wire
 #
-# The edited nets lose their wires and are routed again, with the new and
-# moved cells only placed again (every other cell is locked). Before the
+# The edited nets lose their wires and get a new global route, with the new
+# and moved cells only placed again (every other cell is locked). Before the
 # detailed route the edits are timed on global-route estimates for the
 # edited nets and on the ECO's extraction for every other net.
 
@@ -64,8 +64,8 @@ set buffer_edits {
 }
 
 # Setup (SS) and hold (FF) slack in ps that the hold-buffer trimming keeps
-set trim_setup 25.0
-set trim_hold  10.0
+set trim_setup [expr {double($::env(RDOQ_ECO_FIX_TRIM_SETUP))}]
+set trim_hold  [expr {double($::env(RDOQ_ECO_FIX_TRIM_HOLD))}]
 
 # Registers whose clock arrival is reported before and after
 set watched_registers {
@@ -485,39 +485,26 @@ if {[info exists ::env(ECO_FIX_PROBE)] && $::env(ECO_FIX_PROBE)} {
 }
 
 # ----------------------------------------------------------------------------
-# Detailed route of the edited nets
+# Result
 # ----------------------------------------------------------------------------
 
-# The router runs its first two passes only (0 and 1). On R14's database
-# read back, its own checker keeps markers that no pass reduces (1,809 M1
-# and M2 spacing markers, where the same layout passed sign-off's routing
-# and DRC checks), and its third pass stopped with DRT-1231 on the scan
-# enable pin of a register that no edit touched. The markers it leaves are
-# counted and written to its report; in trial R15 six of them were on
-# edited nets, a short among them (runs/route_r15.rst, section 4).
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_fix_drc.rpt \
-  -droute_end_iter $::env(RDOQ_ECO_FIX_ROUTE_PASSES) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_fix_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-set category [$block findMarkerCategory DRC]
-if {$category ne "NULL"} {
-  set violations [$category getMarkerCount]
-} elseif {[file isfile $::env(REPORTS_DIR)/5_6_eco_fix_drc.rpt]} {
-  set report [open $::env(REPORTS_DIR)/5_6_eco_fix_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-} else {
-  utl::error FLW 953 "ECO fix: no violation count from the detailed router"
+# The edited database is written placed, without fillers, with the edited
+# nets' wires destroyed and every net's global-route guide in it; the
+# detailed route is a session of its own (eco_fix_route.tcl).
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
 }
-utl::info FLW 954 "ECO fix: the router's checker left $violations markers ($::env(REPORTS_DIR)/5_6_eco_fix_drc.rpt)"
-set unrouted [eco_unrouted_nets $block]
-if {[llength $unrouted] > 0} {
-  utl::error FLW 956 "ECO fix: [llength $unrouted] nets without wires, [lrange $unrouted 0 4] ..."
+if {[llength $unguided] > 0} {
+  utl::error FLW 956 "ECO fix: [llength $unguided] nets without a global-route guide, [lrange $unguided 0 4] ..."
 }
-
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_FIX_OUT).odb
 orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_FIX_OUT).sdc

@@ -44,7 +44,7 @@ ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
         DONT_USE_CELLS='$(FLOW_DONT_USE)'
 STAGE = $(FLOW_PYTHON) $(RDOQ_FLOW_DIR)/stage.py --stamps $(FLOW_STAMPS) --config $(FLOW_CONFIG)
 
-.PHONY: synth floorplan global-place place cts global-route route eco eco-fix-trial final gds flow layout-picture feed-points ci-flow check-floorplan check-floorplan-fails
+.PHONY: synth floorplan global-place place cts global-route route eco eco-fix final gds flow layout-picture feed-points ci-flow check-floorplan check-floorplan-fails
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -119,10 +119,10 @@ route: global-route
 	  -- sh -c "test -f $(ROUTE_MALLOC) || { echo 'route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)'; exit 1; }; \
 	            $(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell"
 
-# The post-route ECO writes 5_route.odb, the database that the final stage
-# reads: extraction of the routed database in a session of its own, rounds
-# of threshold-voltage swaps a session each (eco.sh, eco.tcl), the routing
-# repair where enabled (eco_route.tcl), and extraction of the result
+# The post-route ECO writes 5_4_eco.odb: extraction of the routed database
+# in a session of its own, rounds of threshold-voltage swaps a session each
+# (eco.sh, eco.tcl, whose last round writes 5_route.odb, renamed here), the
+# routing repair where enabled (eco_route.tcl), and extraction of the result
 ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco_extract.tcl
 
 eco: route
@@ -131,30 +131,50 @@ eco: route
 	           $(RDOQ_FLOW_DIR)/eco_vt.tcl $(RDOQ_FLOW_DIR)/eco_route.tcl $(RDOQ_FLOW_DIR)/eco_extract.tcl \
 	           $(RDOQ_FLOW_DIR)/repair_cells.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
 	  --sections 'ECO' \
-	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-	  -- sh -c "rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc && \
+	  --outputs $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc \
+	  -- sh -c "rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc && \
 	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_LABEL=before && \
 	            RDOQ_FLOW_DIR=$(RDOQ_FLOW_DIR) sh $(RDOQ_FLOW_DIR)/eco.sh $(FLOW_RESULTS) $(ORFS) && \
-	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract ECO_DB=5_route.odb ECO_SPEF=5_5_eco_after.spef ECO_LABEL=after"
+	            mv $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb && mv $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc && \
+	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract ECO_DB=5_4_eco.odb ECO_SPEF=5_5_eco_after.spef ECO_LABEL=after"
 
-# Trial, outside the build: the clock-leaf and setup-driver ECO
-# (eco_fix.tcl), whose edits are named for run R14's database, on the ECO's
-# database, with the router's first two passes on the edited nets. It
-# writes 5_6_eco_fix.odb beside the build's databases and extracts it; no
-# stage reads it (runs/route_r15.rst).
-eco-fix-trial: eco
-	test -f $(ROUTE_MALLOC) || { echo 'eco-fix-trial: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)'; exit 1; }
-	rm -f $(FLOW_RESULTS)/5_6_eco_fix.odb $(FLOW_RESULTS)/5_6_eco_fix.sdc
-	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_eco_fix \
-	  ECO_FIX_DB=5_route.odb ECO_FIX_OUT=5_6_eco_fix
-	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_7_eco_fix_extract ECO_DB=5_6_eco_fix.odb ECO_SPEF=5_7_eco_fix.spef ECO_LABEL=fixed
+# The clock-leaf and setup-driver ECO writes 5_route.odb, the database that
+# the final stage reads: the edits on the ECO's database with a global route
+# of the edited nets (eco_fix.tcl, 5_6_eco_fix.odb), the detailed route of
+# the whole block from its guides (eco_fix_route.tcl, 5_8_eco_fix_route.odb),
+# and the threshold-voltage rounds of the ECO once more on that route's
+# extraction (eco.sh and eco.tcl in the flow variant fix, whose results
+# folder takes the routed database as its 5_3_fillcell.odb), whose result
+# is extracted (runs/route_r16.rst)
+FIX_RESULTS = $(FLOW_WORK)/results/asap7/rdoq/fix
+
+eco-fix: eco
+	$(STAGE) eco-fix --after eco \
+	  --inputs $(RDOQ_FLOW_DIR)/eco_fix.tcl $(RDOQ_FLOW_DIR)/eco_fix_route.tcl $(RDOQ_FLOW_DIR)/eco_common.tcl \
+	           $(RDOQ_FLOW_DIR)/eco_extract.tcl $(RDOQ_FLOW_DIR)/repair_cells.tcl \
+	           $(RDOQ_FLOW_DIR)/eco.sh $(RDOQ_FLOW_DIR)/eco.tcl $(RDOQ_FLOW_DIR)/eco_vt.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
+	  --sections 'ECO fix' 'Detailed routing' 'ECO' \
+	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	  -- sh -c "test -f $(ROUTE_MALLOC) || { echo 'eco-fix: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)'; exit 1; }; \
+	            rm -rf $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_6_eco_fix.odb $(FLOW_RESULTS)/5_6_eco_fix.sdc \
+	                   $(FLOW_RESULTS)/5_8_eco_fix_route.odb $(FLOW_RESULTS)/5_8_eco_fix_route.sdc $(FIX_RESULTS) && \
+	            $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_eco_fix \
+	              ECO_FIX_DB=5_4_eco.odb ECO_FIX_OUT=5_6_eco_fix && \
+	            $(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_8_eco_fix_route \
+	              ECO_FIX_DB=5_6_eco_fix.odb ECO_FIX_OUT=5_8_eco_fix_route && \
+	            mkdir -p $(FIX_RESULTS) && \
+	            cp $(FLOW_RESULTS)/5_8_eco_fix_route.odb $(FIX_RESULTS)/5_3_fillcell.odb && \
+	            $(ECO_EXTRACT) FLOW_VARIANT=fix RUN_LOG_NAME_STEM=5_4_eco_extract ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_LABEL=routed && \
+	            RDOQ_FLOW_DIR=$(RDOQ_FLOW_DIR) sh $(RDOQ_FLOW_DIR)/eco.sh $(FIX_RESULTS) $(ORFS) FLOW_VARIANT=fix && \
+	            cp $(FIX_RESULTS)/5_route.odb $(FIX_RESULTS)/5_route.sdc $(FLOW_RESULTS)/ && \
+	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_9_eco_fix_extract ECO_DB=5_route.odb ECO_SPEF=5_9_eco_fix.spef ECO_LABEL=fixed"
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
-final: eco
-	$(STAGE) final --after eco \
+final: eco-fix
+	$(STAGE) final --after eco-fix \
 	  --sections 'Final' \
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def \
 	  -- $(ORFS) do-finish
