@@ -239,6 +239,14 @@ export RDOQ_ECO_FIX_TRIM_SETUP = 25
 export RDOQ_ECO_FIX_TRIM_HOLD  = 10
 
 # ----------------------------------------------------------------------------
+# ECO clock
+# ----------------------------------------------------------------------------
+
+# The clock-cell flavour swaps (eco_clock.tcl) are named for run R16's
+# database (runs/route_r16.rst) and need no router; the result is timed on
+# the extraction of the eco-fix stage and judged by sign-off.
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 

@@ -44,7 +44,7 @@ ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
         DONT_USE_CELLS='$(FLOW_DONT_USE)'
 STAGE = $(FLOW_PYTHON) $(RDOQ_FLOW_DIR)/stage.py --stamps $(FLOW_STAMPS) --config $(FLOW_CONFIG)
 
-.PHONY: synth floorplan global-place place cts global-route route eco eco-fix final gds flow layout-picture feed-points ci-flow check-floorplan check-floorplan-fails
+.PHONY: synth floorplan global-place place cts global-route route eco eco-fix eco-clock final gds flow layout-picture feed-points ci-flow check-floorplan check-floorplan-fails
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -138,14 +138,13 @@ eco: route
 	            mv $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb && mv $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc && \
 	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract ECO_DB=5_4_eco.odb ECO_SPEF=5_5_eco_after.spef ECO_LABEL=after"
 
-# The clock-leaf and setup-driver ECO writes 5_route.odb, the database that
-# the final stage reads: the edits on the ECO's database with a global route
-# of the edited nets (eco_fix.tcl, 5_6_eco_fix.odb), the detailed route of
-# the whole block from its guides (eco_fix_route.tcl, 5_8_eco_fix_route.odb),
-# and the threshold-voltage rounds of the ECO once more on that route's
-# extraction (eco.sh and eco.tcl in the flow variant fix, whose results
-# folder takes the routed database as its 5_3_fillcell.odb), whose result
-# is extracted (runs/route_r16.rst)
+# The clock-leaf and setup-driver ECO writes 5_9_eco_fix.odb: the edits on
+# the ECO's database with a global route of the edited nets (eco_fix.tcl,
+# 5_6_eco_fix.odb), the detailed route of the whole block from its guides
+# (eco_fix_route.tcl, 5_8_eco_fix_route.odb), and the threshold-voltage
+# rounds of the ECO once more on that route's extraction (eco.sh and eco.tcl
+# in the flow variant fix, whose results folder takes the routed database
+# as its 5_3_fillcell.odb), whose result is extracted (runs/route_r16.rst)
 FIX_RESULTS = $(FLOW_WORK)/results/asap7/rdoq/fix
 
 eco-fix: eco
@@ -154,9 +153,9 @@ eco-fix: eco
 	           $(RDOQ_FLOW_DIR)/eco_extract.tcl $(RDOQ_FLOW_DIR)/repair_cells.tcl \
 	           $(RDOQ_FLOW_DIR)/eco.sh $(RDOQ_FLOW_DIR)/eco.tcl $(RDOQ_FLOW_DIR)/eco_vt.tcl $(RDOQ_FLOW_DIR)/slvt_cap.tcl \
 	  --sections 'ECO fix' 'Detailed routing' 'ECO' \
-	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	  --outputs $(FLOW_RESULTS)/5_9_eco_fix.odb $(FLOW_RESULTS)/5_9_eco_fix.sdc \
 	  -- sh -c "test -f $(ROUTE_MALLOC) || { echo 'eco-fix: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)'; exit 1; }; \
-	            rm -rf $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_6_eco_fix.odb $(FLOW_RESULTS)/5_6_eco_fix.sdc \
+	            rm -rf $(FLOW_RESULTS)/5_9_eco_fix.odb $(FLOW_RESULTS)/5_9_eco_fix.sdc $(FLOW_RESULTS)/5_6_eco_fix.odb $(FLOW_RESULTS)/5_6_eco_fix.sdc \
 	                   $(FLOW_RESULTS)/5_8_eco_fix_route.odb $(FLOW_RESULTS)/5_8_eco_fix_route.sdc $(FIX_RESULTS) && \
 	            $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_eco_fix \
 	              ECO_FIX_DB=5_4_eco.odb ECO_FIX_OUT=5_6_eco_fix && \
@@ -166,15 +165,27 @@ eco-fix: eco
 	            cp $(FLOW_RESULTS)/5_8_eco_fix_route.odb $(FIX_RESULTS)/5_3_fillcell.odb && \
 	            $(ECO_EXTRACT) FLOW_VARIANT=fix RUN_LOG_NAME_STEM=5_4_eco_extract ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_LABEL=routed && \
 	            RDOQ_FLOW_DIR=$(RDOQ_FLOW_DIR) sh $(RDOQ_FLOW_DIR)/eco.sh $(FIX_RESULTS) $(ORFS) FLOW_VARIANT=fix && \
-	            cp $(FIX_RESULTS)/5_route.odb $(FIX_RESULTS)/5_route.sdc $(FLOW_RESULTS)/ && \
-	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_9_eco_fix_extract ECO_DB=5_route.odb ECO_SPEF=5_9_eco_fix.spef ECO_LABEL=fixed"
+	            cp $(FIX_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_9_eco_fix.odb && cp $(FIX_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_9_eco_fix.sdc && \
+	            $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_9_eco_fix_extract ECO_DB=5_9_eco_fix.odb ECO_SPEF=5_9_eco_fix.spef ECO_LABEL=fixed"
+
+# Clock-cell flavour swaps (eco_clock.tcl) on the eco-fix database, which
+# need no router, write 5_route.odb, the database that the final stage
+# reads, timed on the eco-fix extraction (runs/route_r16.rst)
+eco-clock: eco-fix
+	$(STAGE) eco-clock --after eco-fix \
+	  --inputs $(RDOQ_FLOW_DIR)/eco_clock.tcl $(RDOQ_FLOW_DIR)/eco_common.tcl $(RDOQ_FLOW_DIR)/eco_vt.tcl \
+	  --sections 'ECO clock' 'ECO' \
+	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	  -- sh -c "rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc && \
+	            $(ORFS) run RUN_SCRIPT=$(RDOQ_FLOW_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_10_eco_clock \
+	              ECO_CLOCK_DB=5_9_eco_fix.odb ECO_CLOCK_SPEF=5_9_eco_fix.spef"
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
-final: eco-fix
-	$(STAGE) final --after eco-fix \
+final: eco-clock
+	$(STAGE) final --after eco-clock \
 	  --sections 'Final' \
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def \
 	  -- $(ORFS) do-finish
