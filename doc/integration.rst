@@ -17,20 +17,14 @@ The block's signal wires lie on M1 to M7, and its supply pins are its M7
 straps. M8 and M9 carry no shape of the block and are left to the top for
 its power grid. The top must not place wires on M7 or below over the block.
 
-The block has not yet signed off. Its present layout is run R14, the flow
-of release 1.0 (commit ``e148bd0``) on the RTL of commit ``f492f73``, in
-which a port opens only after the logic behind it has left its reset
-(section 5). In sign-off R14 passes hold at every corner in both modes
-(worst +3.1 ps at FF), LVS, DRC, routing and IR drop, and misses setup at
-SS by 11.6 ps on three register paths inside engine 0, none of them a port
-path. Seven register clock pins exceed 60 ps of slew at TT, and one of them,
-``u_coef_in/bank_write_data[2]``, clocks a port register 87.4 ps after the
-mean arrival at SS, beyond the 50 ps bound. The tables below come from run
-R9e and from run R12, release 1.0's layout, whose port clock report and
-network report on sign-off's extraction gave R9e's figures
-(``runs/route_r12.rst``), except the network table of section 9, which is
-R14's. The others were not rebuilt on R14, so they describe the earlier
-layout.
+The block is signed off (SIGNOFF PASS) on run R16, the layout of the RTL
+of commit ``f492f73``, in which a port opens only after the logic behind it
+has left its reset (section 5). In sign-off R16 meets setup at every corner
+in both modes (worst +2.3 ps at SS), hold at every corner (worst +3.9 ps at
+FF), every port register within 39.2 ps of the mean clock arrival, every
+register clock pin within 60 ps of slew at TT, LVS, DRC, routing and IR
+drop (``runs/route_r16.rst``). The tables below come from R16 unless
+another run is named.
 
 2. Pins
 =======
@@ -98,21 +92,25 @@ block's mean arrival, that is, it treats each clock pin as a sink with the
 latency below. The hand-off timing models include this latency in their
 arcs.
 
-The figures below come from run R9e with the flow's extraction (``make
-port-clock-report``); run R12, the present flow, gave the same figures. The port registers' spread
-is the range of their arrival around the mean of all flops, on the
-functional ports and with the scan ports added.
+The figures below come from run R16 with the flow's extraction of the final
+database (``make port-clock-report``). The port registers' spread is the
+range of their arrival around the mean of all flops, on the functional
+ports and with the scan ports added.
 
-.. table:: Clock latency at the pins (runs R9e and R12)
+.. table:: Clock latency at the pins (run R16)
 
    ========  ======  =================  ======================  ======================
    Clock     Corner  Mean arrival (ps)  Port registers (ps)     With scan ports (ps)
    ========  ======  =================  ======================  ======================
-   clk       SS      432.2              -22.7 to +29.3          -28.3 to +29.3
-   clk       FF      268.3              -10.5 to +24.1          -12.2 to +24.1
-   cfg_clk   SS      143.3              -7.8 to +3.4            -7.8 to +3.4
-   cfg_clk   FF      79.2               -6.0 to +2.7            -6.0 to +2.7
+   clk       SS      450.1              -6.3 to +39.2           -19.1 to +39.2
+   clk       FF      270.0              -4.2 to +34.2           -14.7 to +34.2
+   cfg_clk   SS      135.8              -5.2 to +3.4            -5.2 to +3.4
+   cfg_clk   FF      75.7               -3.5 to +2.5            -3.5 to +2.5
    ========  ======  =================  ======================  ======================
+
+The latest port registers are the seven ``start_qp`` registers of
+``u_coef_in`` (``tu_qp``), whose clock comes from one leaf of the write
+clock's gate; sign-off reads them 39.2 ps after the mean at SS.
 
 Every port path reaches flops only, and no SRAM, so none of these figures
 rests on an SRAM view.
@@ -184,7 +182,7 @@ from its M7 pins. Its drop analysis takes each SRAM's power from its
 Liberty view and adds 2.0 mW per coefficient bank, 2.5 mW for the snapshot
 bank and 1.5 mW per rate table (4.84 mW in all per coefficient bank). The
 top keeps its own path, from the bumps through its M9 and M8 to the block's
-M7 pins, within the other 1.5%. In runs R9e and R12,
+M7 pins, within the other 1.5%. In runs R9e, R12 and R16,
 sign-off's analysis read 0.95% (6.64 mV) on VSS and 0.75% (5.25 mV) on VDD,
 worst at the coefficient bank ``u_bank_b0``. The SRAM part of that drop
 rests on the given macro powers, not on a model of the macros, and is an estimate.
@@ -233,31 +231,32 @@ extracted parasitics, and when a stage or a section of the figures is
 missing at either corner. ``make network-report-fails`` shows each of these
 failures.
 
-The table below is run R14, timed with the extraction of R14's sign-off
-run (``runs/route_r14.rst``). Lengths are in um and slack in ps, the worse
+The table below is run R16, timed with the extraction of R16's sign-off
+run (``runs/route_r16.rst``). Lengths are in um and slack in ps, the worse
 of each stage's input and output side.
 
-.. table:: Network stages (run R14)
+.. table:: Network stages (run R16)
 
    ===============  =========  =======  ========  ========  =======  ========  =======
    Stage            Registers  In (um)  Out (um)  Setup SS  Hold SS  Setup FF  Hold FF
    ===============  =========  =======  ========  ========  =======  ========  =======
-   lane 0 result    84         123.4    92.1      23.3      33.0     429.6     6.4
-   lane 1 result    84         77.6     64.1      6.7       28.7     387.1     10.7
-   lane 2 result    84         32.8     96.7      8.8       37.0     424.0     7.4
-   lane 3 result    84         133.2    102.0     13.0      24.3     431.7     4.8
-   thread buffer 0  1354       148.5    52.9      165.7     39.5     558.5     4.8
-   thread buffer 1  1354       147.0    38.6      193.6     37.7     568.9     13.5
-   thread buffer 2  1354       148.5    66.9      195.2     39.7     571.0     8.7
-   thread buffer 3  1354       147.0    43.0      193.2     26.8     569.5     9.0
+   lane 0 result    84         123.4    92.6      26.8      31.7     432.7     6.8
+   lane 1 result    84         77.1     64.1      9.7       28.7     387.4     10.8
+   lane 2 result    84         32.8     97.0      10.3      40.0     424.8     6.5
+   lane 3 result    84         133.2    102.4     3.2       32.4     431.5     7.7
+   thread buffer 0  1354       148.8    52.9      165.0     39.4     557.2     6.8
+   thread buffer 1  1354       147.4    38.6      193.1     34.8     570.2     12.8
+   thread buffer 2  1354       148.8    66.6      195.9     39.7     570.6     10.2
+   thread buffer 3  1354       147.4    43.0      192.7     28.1     568.9     11.4
    ===============  =========  =======  ========  ========  =======  ========  =======
 
 Every stage meets setup and hold at both corners. The worst stage is lane
-1's result register, with 6.7 ps of setup at SS, the path into
-``result[70]``, which was not read one by one. The transport from the lane
-results to the thread buffers keeps at least 165 ps at SS over nets of up
-to 148.5 um. In R12's layout the worst stage had 14.4 ps
-(``runs/route_r12.rst``).
+3's result register, with 3.2 ps of setup at SS, the path into
+``result[60]``, which was not read one by one; lane 3's gated registers
+are clocked later than the other lanes' in R16 (``runs/route_r16.rst``,
+section 4.2). The transport from the lane results to the thread buffers
+keeps at least 165 ps at SS over nets of up to 148.8 um. In R12's layout
+the worst stage had 14.4 ps (``runs/route_r12.rst``).
 
 10. Hand-off views
 ==================
@@ -290,14 +289,17 @@ The block is one flat level with no hardened partition inside it, so the
 models are checked against the block's own timing only. The top's flat
 timing across its own hierarchy is the top's task.
 
-The views of run R9e were built this way and loaded once under a small top
+The views of run R16 were built this way and loaded under a small top
 (``tests/cases/rdoq_top.v``), with the LEF and Liberty read by OpenROAD
 together with the kit's and the netlist linked against them. Every pin of
 the abstract has its arc in both models, and the top's paths through the
 ports ``coef_valid``, ``lvl_valid``, ``reg_req`` and ``reg_ack`` met setup
-and hold at both corners, the least being 24.9 ps of hold through
-``lvl_valid`` at FF (``runs/handoff_r9e.rst``, section 4). The views of
-run R12 gave the same result (``runs/route_r12.rst``, section 3.5).
+and hold at both corners (``runs/route_r16.rst``, section 6). The least is
+4.9 ps of hold through ``lvl_valid`` at FF, where the test clocks the top's
+register at the model's largest clock latency, 331.3 ps, not at the
+block's mean of 270.0 ps; a top register clocked at the mean arrival of
+section 4 gains those 61.3 ps by the same arithmetic (not run). The views of R9e and R12 gave 24.9 ps on
+the same test (``runs/handoff_r9e.rst``, section 4).
 
 The kit's extraction rules hold a single corner, so the two SPEF files carry
 the same extraction. The constraints are read on the final database and

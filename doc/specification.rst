@@ -17,15 +17,12 @@ The block runs at 1.0 GHz on ASAP7. It is one flat level named ``rdoq`` with
 seven SRAM macros, and sits in a 5:1 strip between the forward transform on
 its south edge and the entropy coder on its north edge.
 
-This specification describes the block as built by run R14: the
-constraints and flow of release 1.0 (commit ``e148bd0``) on the RTL in
-which both levels of the reset tree clear the ports (commit ``f492f73``).
-R14 passes every sign-off check but two, so the block is not signed off.
-Setup at SS misses by 11.6 ps on three endpoints of engine 0's decision
-stage, and seven register clock pins exceed the clock slew limit at TT, one
-of them on a port register whose late clock also breaks the port-register
-skew. Release 1.0's own layout, R12, met setup with the same flow and
-missed only the clock slew, but its RTL could release a port a cycle early
+This specification describes the block as built by run R16: the RTL in
+which both levels of the reset tree clear the ports (commit ``f492f73``),
+laid out by the flow of release 1.0 (commit ``e148bd0``) with its
+post-route ECO stages (``runs/route_r16.rst``). R16 passes every sign-off
+check, so the block is signed off. Release 1.0's own layout, R12, missed
+the clock slew limit at TT, and its RTL could release a port a cycle early
 after a reset of one clock edge (section 4.2).
 
 The build parameter ``LANES`` sets the number of quantize lanes, 4 or 8, the

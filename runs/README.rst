@@ -67,6 +67,7 @@ its own extraction; its detailed route ran the router's first pass only.
    R13   release      4      +2.2 (23)   0.0         +3.7        0         0      n/a         release_1_0.rst
    R14   final        4      -11.6 (24)  -0.028      +3.1        0         0      20,843      route_r14.rst
    R15   eco          4      +2.9 (25)   0.0         +3.1        0         (25)   n/a         route_r15.rst
+   R16   final        4      +2.3 (26)   0.0         +3.9        0         0      20,842      route_r16.rst
    ====  ===========  =====  ==========  ==========  ==========  ========  =====  ==========  =====================
 
 (1) Synthesized netlist with ideal clocks, no wires and plain flops.
@@ -149,6 +150,12 @@ and FF. Its global route read -55.7 ps.
 router ran two passes and its own checker left 1,819 markers, six of them
 on edited nets, one a short (see the record). Final stage and sign-off not
 run; no layout of the block.
+
+(26) R14's database through the eco-fix stage (R15's edits, the whole
+block routed again from its guides, threshold-voltage rounds) and the
+eco-clock stage (13 clock-cell flavour swaps), timed by the whole sign-off
+run: setup at SS in func mode, hold the worst over SS, TT and FF.
+SIGNOFF PASS.
 
 R9ef is R9e's final database timed by the whole sign-off run with its own
 extraction; hold is the worst over SS, TT and FF (+3.2 ps at FF), and the
