@@ -22,9 +22,11 @@ their plusargs (``test=...``).
    R2    Serious   Back-to-back 4x4 TUs with alternating        Each TU's word is held in a tagged queue        ``test=snapshot``
                    snapshots handed a TU the word of a TU       until its read pass.
                    seven places later.
-   R3    Serious   At 4 lanes a waiting TU saw about 408        At 4 lanes ``coef_ready`` takes a TU's last     ``test=workload`` latency figure at
-                   cycles of latency against 288.               beat only when the pass ahead has at most       the 4-lane default
-                                                                two cycles left.
+   R3    Serious   At 4 lanes a waiting TU saw about 408        At 4 lanes ``coef_ready`` takes a TU's last     The bench's latency bound of 288
+                   cycles of latency against 288.               beat only when the pass ahead has at most       cycles at the 4-lane default, on
+                                                                two cycles left.                                every TU of ``test=workload`` and
+                                                                                                                on each TU of the other runs that
+                                                                                                                no stall or reset reached
    R4    Serious   The center could not hold its flops, and     Center widened, rate tables at its ends with    Placement run of the trial netlist
                    macros stood on the network's path.          pins inward, snapshot bank on the pinless       and the floorplan check in CI
                                                                 side of ``u_rate1``.

@@ -642,9 +642,23 @@ mutant score.
 * ``test=reset_cfg`` drops a request in the register port's decode cycle at
   least once.
 
-Each check that the reset cases of section 4.2 and these probes brought was
-seen to fail once, in ``make bench`` builds of a copy of the RTL or of the
-bench changed as the table below gives.
+In every run, in the sign-off's builds as well, the bench holds each TU to
+the latency bound of the interface, section 3. A TU whose run kept
+``lvl_ready`` high and neither reset low from the first beat of the oldest
+TU in the block at the TU's last coefficient beat must have its cost beat taken at most 1024/LANES + 32
+cycles after that beat, or the run fails. ``test=workload`` also fails
+unless all twelve of its 32x32 TUs were judged so, and when the largest
+32x32 latency or interval it measures exceeds the same limit. A run with
+output stalls or resets judges only the TUs that these left alone. In
+``make bench`` at 4 lanes, ``test=workload``, ``test=operands``,
+``test=extremes``, ``test=snapshot``, ``test=tables`` and
+``test=reset_core`` judge 12, 56, 163, 112, 28 and 6 TUs. ``test=mixed``,
+``test=commit``, ``test=reset_cfg`` and the two case runs, whose output is
+stalled at random all through, judge none.
+
+Each check that the reset cases of section 4.2, these probes and the latency
+bound brought was seen to fail once, in ``make bench`` builds of a copy of
+the RTL or of the bench changed as the table below gives.
 
 .. table:: Checks seen failing
 
@@ -671,6 +685,15 @@ bench changed as the table below gives.
                                        last low edge
    Ports closed to the fifth edge      Ready flops and level output register          ``test=mixed``: ports open at the power-up
    after ``rst_n`` rises               cleared by the branch level alone              reset, 15 edges after its first low edge
+   Latency bound                       At 4 lanes the last-beat hold of               ``test=workload``: the cost beat of the
+                                       ``coef_ready`` opens at beats 2 and 3 of       second 32x32 TU taken 412 cycles after
+                                       every group of the pass ahead but the last     its last coefficient beat, limit 288;
+                                       (group index tested ``!= 0`` for ``== 0``)     in the sign-off's bench check also
+                                                                                      ``test=extremes`` and ``test=operands``
+   32x32 interval within the limit     ``test=workload`` with coefficient gaps of     Interval 316 cycles, limit 288
+                                       1 to 4 cycles after half of the beats
+   Every 32x32 TU of the workload      ``test=workload`` with output stalls of 1 to   0 of 12 32x32 TUs judged against the
+   judged                              3 cycles begun in 5% of cycles                 latency limit
    ==================================  =============================================  ===========================================
 
 Two mutants of the sign-off's draw survive. Neither changes a port, so only

@@ -22,6 +22,12 @@ module rdoq_tb;
   // take it within this many cycles.
   localparam int  RELEASE_CYCLES    = 32;
 
+  // Interface, section 3: with lvl_ready held high since the first beat of
+  // the oldest TU in the block, the cost beat of every TU is taken at most
+  // this many cycles after its last coefficient beat, and a stream of 32x32
+  // TUs is taken at one TU per at most the same number of cycles.
+  localparam int  TU_CYCLE_LIMIT    = 1024 / LANES + 32;
+
   localparam int  WATCHDOG_CYCLES   = 3000;
   localparam int  RUN_CYCLES        = 400000;
   localparam real CFG_PERIOD_NS     = 4.0;
@@ -75,6 +81,7 @@ module rdoq_tb;
     int          next_beat;
     longint      first_cycle;
     longint      last_cycle;
+    longint      oldest_first;
     int          pair_offset;
     logic [63:0] pair_other_word;
     bit          pair_sensitive;
@@ -257,6 +264,8 @@ module rdoq_tb;
   longint       core_edge;
   longint       reset_first_edge = -1000;
   longint       reset_last_edge = -1000;
+  longint       ready_low_cycle = -1;
+  longint       reset_low_cycle = -1;
   bit           core_reset_seen;
   bit           core_initialized;
   bit           core_release_watch;
@@ -298,6 +307,8 @@ module rdoq_tb;
   int           pair_hits [3];
   int           pair_sensitive_hits [3];
   int           operand_sensitive;
+  int           tus_bounded;
+  int           tu32_bounded;
   int           commit_sensitive;
 
   // Figures of 32x32 TUs
@@ -324,6 +335,7 @@ module rdoq_tb;
     if (tus_checked + tus_dropped != tus_accepted) begin
       fail($sformatf("%0d TUs accepted but %0d checked and %0d dropped by resets", tus_accepted, tus_checked, tus_dropped));
     end
+    $display("latency bound of %0d cycles checked on %0d TUs", TU_CYCLE_LIMIT, tus_bounded);
     $display("checked %0d TUs, %0d level beats, %0d register reads, %0d register writes, %0d snapshot writes, %0d stalled output cycles, in %0d cycles",
              tus_checked, beats_checked, reads_checked, writes_acked, snap_writes, stalled_cycles, cycle);
     $display("BENCH PASS");
@@ -786,6 +798,7 @@ module rdoq_tb;
     entry = input_tu;
     input_tu = null;
     entry.last_cycle = cycle;
+    entry.oldest_first = (expected.size() > 0) ? expected[0].first_cycle : entry.first_cycle;
 
     if (case_mode) begin
       if (case_expected.size() == 0) fail("bench error: TU received with no case record left");
@@ -875,6 +888,17 @@ module rdoq_tb;
     beats_checked++;
     if (head.next_beat == head.candidates[0].beats.size()) begin
       tu_latency = cycle - head.last_cycle;
+
+      // Latency bound, for a TU that lvl_ready and both resets left alone
+      // from the first beat of the oldest TU in the block at its last beat
+      if (ready_low_cycle < head.oldest_first && reset_low_cycle < head.oldest_first) begin
+        if (tu_latency > TU_CYCLE_LIMIT) begin
+          fail($sformatf("TU %0d (%s): cost beat taken %0d cycles after the last coefficient beat, limit %0d",
+                         head.number, head.tu.describe(), tu_latency, TU_CYCLE_LIMIT));
+        end
+        tus_bounded++;
+        if (head.tu.size == 3) tu32_bounded++;
+      end
       if (head.tu.size == 3) begin
         tu32_first.push_back(head.first_cycle);
         tu32_last.push_back(head.last_cycle);
@@ -900,6 +924,8 @@ module rdoq_tb;
     level_taken = lvl_valid && lvl_ready;
     actual = port_beat();
     if (coef_taken || snap_taken || level_taken) last_progress = cycle;
+    if (!lvl_ready) ready_low_cycle = cycle;
+    if (!rst_n || !cfg_rst_n) reset_low_cycle = cycle;
 
     // Core reset, dropping every TU once the ports have closed
     if (core_edge - reset_first_edge == 3) begin
@@ -1485,6 +1511,9 @@ module rdoq_tb;
       end
     end
     if (tu32_cost.size() != 12) fail("workload: not every 32x32 TU was timed");
+    if (tu32_bounded != 12) fail($sformatf("workload: %0d of 12 32x32 TUs judged against the latency limit", tu32_bounded));
+    if (latency > TU_CYCLE_LIMIT) fail($sformatf("workload: 32x32 latency %0d cycles, limit %0d", latency, TU_CYCLE_LIMIT));
+    if (interval > TU_CYCLE_LIMIT) fail($sformatf("workload: 32x32 interval %0d cycles, limit %0d", interval, TU_CYCLE_LIMIT));
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE tu32_interval_cycles %0d", interval);
     $display("FIGURE tu32_latency_cycles %0d", latency);

@@ -91,6 +91,11 @@ from R16.
   through `lvl_valid` at FF (R12: 24.9 ps); the test clocks the top's
   registers at the model's largest clock latency, 331.3 ps at FF, set by
   engine 0's latest gated registers.
+- The bench's latency bound (specification, section 7: each TU's cost
+  beat within 1024/LANES + 32 cycles of its last coefficient beat, and the
+  workload's 32x32 interval within the same) came after R16's sign-off. On
+  the RTL it passes `make bench` (48 runs) and `make lanes8`; the gate-level
+  runs of the bench (sign-off's `gatesim`) have not been made with it.
 - Setup and hold margins are thin: +2.3 ps at SS and +3.9 ps at FF on
   sign-off's extraction.
 - Repair buffers: the placer's timing-driven repairs keep about 10,000
