@@ -127,8 +127,9 @@ its checks (unconstrained endpoints, unmatched constraints, macro legality,
 supplies, the floorplan and scan targets) and `signoff run --early` on the
 placed database. Each part writes a log in `build/ci/`, and a table of the
 parts ends the command, which fails if any part failed. In a clean clone
-of commit `79b6614` with an empty HOME on an otherwise idle machine,
-`.ci/run` passed in 17 minutes (1,023 s; flow 1,023 s, mutants 826 s).
+of commit `84f9f04` with an empty HOME on an otherwise idle machine,
+`.ci/run` passed in 18 minutes (1,100 s; flow 1,100 s, mutants 877 s,
+coverage 481 s, bench 464 s, 8 lanes 437 s).
 In a clean clone of commit `e148bd0`, busy with a release run's ECO, it
 took 36 minutes (2,147 s). In a clean clone
 of commit `feb3c3c` with an empty HOME on an otherwise idle machine,
